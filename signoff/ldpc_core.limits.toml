@@ -24,3 +24,10 @@ uncertainty_ns = [0.05, 1.2]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Outline at RTL freeze: the frozen RTL's scan-ready netlist (721,986 um2 of
+# cells) at 52% of the rows, plus the five SRAMs, their halos and the row
+# margin (about 829,600 um2), is 2.218 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 2220000

@@ -75,3 +75,10 @@ max = 1400
 [[goal]]
 figure = "bench_frame_interval_cycles"   # rate 1/2, ten iterations, four cores
 max = 3500
+
+# Outline at RTL freeze: four cores of at most 2.22 mm2 each (width 90 um plus
+# 1.5 times the height), the 340 um west and south arms around the 300 um
+# keep-out, 40 um channels and margins, in 3:2.
+[[goal]]
+figure = "die_area_um2"
+max = 11560000
