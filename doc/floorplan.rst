@@ -72,22 +72,22 @@ applied by cutting the rows.
 Outline
 ~~~~~~~
 
-The outline was derived from the first synthesis of the full core (runs/001),
-which took 745,664 um2 (45,615 standard cells, 8,182 flip-flops). At 52%
-starting utilization they needed 1,434,000 um2 of rows. The macros, their
-halos and the row margin take another 830,000 um2, so the core needs about
-2.26 mm2.
+The outline is sized on the frozen RTL. Its scan-ready netlist, each flop
+counted at its scan twin's size since the floorplan stage swaps them before
+placement, takes 721,556 um2 (30,314 cells). At 52% starting utilization that
+needs 1,387,600 um2 of rows. The five SRAMs, their halos and the row margin
+take about 829,600 um2 more, so the core needs about 2.217 mm2.
 
 The aspect ratio comes from the top. With arms of 340 um, 40 um between cores,
 a 40 um east margin and a 20 um north margin, a 3:2 top needs a core width of
-90 + 1.5 h for a core height h. With w h = 2.26 mm2 this gives 1,887.36 x
-1,198.26 um.
+90 + 1.5 h for a core height h. With w h = 2.217 mm2, and the height rounded
+to whole rows, this gives 1,870.08 x 1,186.92 um.
 
-Later RTL stored enabled register groups behind clock gates and shrank the
-core to about 30,000 cells, but the floorplan stage swaps every flop for its
-scan twin, which is 16 um2 larger. Starting utilization is therefore taken on
-the scan-ready netlist, each flop counted at its scan twin's size, and the
-frozen RTL lands within the target with the same outline, so we kept it.
+The first outline (1,887.36 x 1,198.26 um) was sized on the first synthesis
+(745,664 um2, 45,615 cells). Later RTL stored enabled register groups behind
+clock gates, and the frozen RTL filled only 50.4% of that outline's rows, so
+the outline was derived again. The floorplan check allows half a point around
+52%, since one row more or less moves the utilization by about 0.26 points.
 
 .. list-table::
    :header-rows: 1
@@ -95,18 +95,16 @@ frozen RTL lands within the target with the same outline, so we kept it.
    * - figure
      - value
    * - die
-     - 1,887.36 x 1,198.26 um (2.262 mm2)
+     - 1,870.08 x 1,186.92 um (2.220 mm2, 314 rows)
    * - rows (die less a 4.8 um margin, macros and halos)
-     - 1,431,957 um2
-   * - cell area at first synthesis
-     - 745,664 um2, 52.1% of the rows
-   * - frozen RTL, scan-ready netlist (30,321 cells)
-     - 721,986 um2, 50.4% of the rows
-   * - frozen RTL after global placement
-     - 53.0% of the rows
+     - 1,390,415 um2
+   * - frozen RTL, scan-ready netlist (30,314 cells)
+     - 721,556 um2, 51.9% of the rows
+   * - first outline, same netlist
+     - 50.4% of its 1,431,957 um2 of rows
 
 The width is a multiple of the 0.48 um site and the height of the 3.78 um row.
-The central band runs from 267 um to 931 um, with the channel bank at its
+The central band runs from 267 um to 920 um, with the channel bank at its
 lower west end.
 
 Pins
@@ -121,10 +119,10 @@ Pins
    * - west
      - ``load_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[3:0]``
-     - 527 to 931, above the channel bank
+     - 527 to 920, above the channel bank
    * - east
      - ``result_*``, ``status_*``, ``scan_out[3:0]``
-     - 267 to 931
+     - 267 to 920
 
 Pins are on Metal3, at least two tracks apart and 20 um from the corners. The
 clock pin is on the west edge with the load port, where the top's clock tree
@@ -225,14 +223,14 @@ the core:
    * - figure
      - value
    * - die
-     - 4,195.20 x 2,797.20 um (11.73 mm2), ratio 1.4998
+     - 4,161.12 x 2,774.52 um (11.55 mm2), ratio 1.4998
    * - west arm, south arm
-     - 340.32 um, 340.62 um
+     - 340.80 um, 340.62 um
    * - cores (lower left, um)
-     - ``u_core0`` 340.32, 340.62; ``u_core1`` 2,267.68, 340.62;
-       ``u_core2`` 340.32, 1,578.88; ``u_core3`` 2,267.68, 1,578.88
+     - ``u_core0`` 340.80, 340.62; ``u_core1`` 2,250.88, 340.62;
+       ``u_core2`` 340.80, 1,567.54; ``u_core3`` 2,250.88, 1,567.54
    * - rows outside cores and keep-out
-     - 2,356,528 um2
+     - 2,336,635 um2
    * - top cell area at synthesis
      - 130,835 um2, 5.6% of the rows
 
@@ -264,15 +262,18 @@ TopMetal1 straps by a macro grid with vias only.
 Die outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At RTL freeze the outline is 4,195.20 x 2,797.20 um (11.73 mm2). It follows
+At RTL freeze the outline is 4,161.12 x 2,774.52 um (11.55 mm2). It follows
 from the core at 52% starting utilization, the channels and the top logic:
 
-- width: west arm 340.32 um, two cores of 1,887.36 um, one 40 um channel and a
-  40 um east margin for the east cores' results, 4,195.04 um, rounded up to
-  the site grid
-- height: south arm 340.62 um, two cores of 1,198.26 um, one 40 um channel and
-  a 20 um north margin, 2,797.14 um, rounded up to the row grid
+- height: south arm of at least 340 um, two cores of 1,186.92 um, one 40 um
+  channel and a 20 um north margin, 2,773.84 um, rounded up to the row grid
+- width: 1.5 times that height, rounded up to the site grid, which leaves a
+  west arm of 340.80 um beside two cores of 1,870.08 um, one 40 um channel
+  and a 40 um east margin for the east cores' results
 - ratio 1.4998, within 0.5% of 3:2
+
+The first outline, 4,195.20 x 2,797.20 um (11.73 mm2), came from the first
+core outline in the same way.
 
 The top logic (7,609 cells and 130,835 um2 at synthesis) would fill an L of
 about 250,000 um2 of rows at 52%, so the arms could be far narrower. They are

@@ -51,7 +51,9 @@ if {$design eq "ldpc_core"} {
     set pin_sides {west {s_axis_*} east {m_axis_*} north {s_axil_* irq}}
 }
 set utilization_target 0.52
-set utilization_tolerance 0.03
+# One row more or less moves the core's utilization by about 0.26 points, so
+# half a point is what rounding the outline to whole rows needs.
+set utilization_tolerance 0.005
 set keep_out_target 300.0
 set arm_target 300.0
 set aspect_target 1.5
@@ -96,7 +98,7 @@ if {$design eq "ldpc_core"} {
     close $netlist
     set utilization [expr {$row_area > 0 ? $synth_area / $row_area : 0}]
     judge [expr {$synth_cells > 0 && abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-        [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 of rows), target %.0f%% +- %.0f" [expr {100 * $utilization}] \
+        [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 of rows), target %.0f%% +- %.1f" [expr {100 * $utilization}] \
         $synth_cells [expr {$synth_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] \
         [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 }

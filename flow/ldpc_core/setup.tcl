@@ -1,7 +1,7 @@
 # FLOORPLAN
 set signal_top_layer Metal5
-set core_width 1887.36                  ;# die, um
-set core_height 1198.26
+set core_width 1870.08                  ;# die, um
+set core_height 1186.92
 set core_margin 4.8                     ;# die edge to rows
 set bank_gap 20.16                      ;# between the two banks of a row
 set pin_channel 40.0                    ;# rows along each bank's pin edge
