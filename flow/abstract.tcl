@@ -14,6 +14,8 @@ set out $run_dir/abstract
 file mkdir $out
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    source flow/lib/pin_antenna.tcl
+    gate_area_at_pin_layer $out/$design.lef
 }
 write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
 utl::info FLW 96 "view $out/${design}_$corner.lib, clock latency [format %.3f [mean_clock_arrival clk]] ns"
