@@ -8,6 +8,8 @@ BUILD  ?= build
 -include flow/ci.mk
 -include flow/route.mk
 -include flow/signoff.mk
+-include flow/exceptions.mk
+-include flow/checks.mk
 
 .PHONY: all model-test vectors vectors-check bank-map cycles model-report units core-regress bench early ci signoff clean
 

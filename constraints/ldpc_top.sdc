@@ -82,31 +82,56 @@ set_output_delay {*}$at_axil -min 0.0 $outputs
 
 # RESETS
 # Each reset port is asynchronous to its clock and enters a two-stage
-# synchronizer, so it is bounded to one period of its clock like a crossing,
-# without a hold check. The input delay of 0 only makes the port a start of
-# those paths.
+# synchronizer. The path into the first stage is bounded to one period of its
+# clock like a crossing, without a hold check. The input delay of 0 only makes
+# the port a start of those paths.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 set_input_delay -clock dmd_clk 0.0 [get_ports dmd_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-set_max_delay -ignore_clock_latency -from [get_ports axil_rst_n] [expr {$clk_period * $axil_divide}]
-set_max_delay -ignore_clock_latency -from [get_ports dmd_rst_n] $dmd_period
-set_false_path -hold -from [get_ports {rst_n axil_rst_n dmd_rst_n}]
+set core_reset_syncs [get_cells {u_core_reset_sync.u_sync.stage1* u_core_input_reset_sync.u_sync.stage1*}]
+set register_reset_sync [get_cells {u_register_reset_sync.u_sync.stage1*}]
+set input_reset_sync [get_cells {u_input_reset_sync.u_sync.stage1*}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_syncs $clk_period
+set_max_delay -ignore_clock_latency -from [get_ports axil_rst_n] -to $register_reset_sync \
+    [expr {$clk_period * $axil_divide}]
+set_max_delay -ignore_clock_latency -from [get_ports dmd_rst_n] -to $input_reset_sync $dmd_period
+set_false_path -hold -from [get_ports {rst_n axil_rst_n dmd_rst_n}] \
+    -to [concat $core_reset_syncs $register_reset_sync $input_reset_sync]
+
+# In test mode the synchronizers are bypassed, and each reset port reaches the
+# registers of its domain directly (rst_n also the cores and s_axis_tready).
+# The ports stay asynchronous, so these paths get the same bound and no hold
+# check. The tester holds them inactive while the chains shift. The flow
+# leaves test_mode free and sees these paths as well.
+if {$mode eq "shift" || ![info exists ::env(SIGNOFF_MODE)]} {
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+    set_max_delay -ignore_clock_latency -from [get_ports axil_rst_n] [expr {$clk_period * $axil_divide}]
+    set_max_delay -ignore_clock_latency -from [get_ports dmd_rst_n] $dmd_period
+    set_false_path -hold -from [get_ports {rst_n axil_rst_n dmd_rst_n}]
+}
 
 # CLOCK CROSSINGS
-# The input FIFO passes Gray-coded pointers and reset state between dmd_clk
-# and clk through two-stage synchronizers. Their paths are bounded to one
-# period of clk so that the pointer bits stay within one capture cycle, and
-# hold does not apply across the asynchronous boundary.
-set_max_delay -ignore_clock_latency -from [get_clocks dmd_clk] -to [get_clocks clk] 8.474
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks dmd_clk] 8.474
-set_false_path -hold -from [get_clocks dmd_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks dmd_clk]
+# The input FIFO passes Gray-coded pointers and its flush handshake between
+# dmd_clk and clk through two-stage synchronizers. The paths into the first
+# stages are bounded to one period of clk so that the pointer bits stay within
+# one capture cycle, and hold does not apply across the asynchronous boundary.
+# The FIFO word is written at the same dmd_clk edge as the pointer that shows
+# it, and the read side takes it into the beat registers no earlier than two
+# clk edges after that pointer. The word's paths get the pointer's bound.
+set clk_syncs [get_cells {u_input_fifo.g_write_pointer_sync*.u_sync.stage1* u_input_fifo.u_request_sync.stage1*}]
+set beat_registers [get_cells {u_input_fifo.beat_data* u_input_fifo.beat_user* u_input_fifo.beat_last*}]
+set dmd_syncs [get_cells {u_input_fifo.g_read_pointer_sync*.u_sync.stage1* u_input_fifo.u_flush_sync.stage1*
+    u_input_fifo.u_pending_sync.stage1*}]
+set_max_delay -ignore_clock_latency -from [get_clocks dmd_clk] -to [concat $clk_syncs $beat_registers] 8.474
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $dmd_syncs 8.474
+set_false_path -hold -from [get_clocks dmd_clk] -to [concat $clk_syncs $beat_registers]
+set_false_path -hold -from [get_clocks clk] -to $dmd_syncs
 
 # The input enable of the register file reaches the FIFO's write side through
 # a two-stage synchronizer in dmd_clk. It is bounded to one dmd_clk period.
-set_max_delay -ignore_clock_latency -from [get_clocks axil_clk] -to [get_clocks dmd_clk] 13.888
-set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks dmd_clk]
+set enable_sync [get_cells {u_input_fifo.u_enable_sync.stage1*}]
+set_max_delay -ignore_clock_latency -from [get_clocks axil_clk] -to $enable_sync 13.888
+set_false_path -hold -from [get_clocks axil_clk] -to $enable_sync
 
 # TEST CONTROLS
 # test_mode and scan_en are set before the clocks run and held, so their
@@ -114,6 +139,13 @@ set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks dmd_clk]
 # bypass and the scan multiplexers.
 set_input_delay {*}$at_clk -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$at_clk -min 0.0 [get_ports {test_mode scan_en}]
+
+# The flow leaves them free, and then they reach the dmd_clk registers and
+# s_axis_tready as if they crossed from clk. No mode times those paths, since
+# both controls are constant in each, so the flow does not either.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks dmd_clk]
+}
 
 # SCAN PORTS
 # Chains 0 to 15 shift in clk, chain 16 in axil_clk and chain 17 in dmd_clk.
