@@ -197,11 +197,36 @@ Z = 32, W = 3, 38 blocks, E = 456.
 Check
 -----
 
-``python3 scripts/check_bank_map.py`` reads the tables above and compares them
-with every edge and boundary address that the model gives at every rate. It
-fails when an address falls outside its block's or region's range or its
-macro's lane group or word parity, when a range is wider than the addresses in
-it, when two values share a macro, address and lane, or when an address
-reaches 512. It also walks the window groups of three iterations in order and
-fails when a group reads a boundary metric that was not written by the
-iteration before, which is what a single region would give.
+``python3 scripts/check_bank_map.py`` (``make bank-map``) reads the tables
+above and compares them with every edge and boundary address that the model
+gives at every rate. It fails when an address falls outside its block's or
+region's range or its macro's lane group or word parity, when a range is wider
+than the addresses in it, when two values share a macro, address and lane, or
+when an address reaches 512. It also walks the window groups of three
+iterations in order and fails when a group reads a boundary metric that was
+not written by the iteration before, which is what a single region would give.
+
+On the tables of this file it prints::
+
+   rate 1/2: 7168 edges and 539 groups checked
+   rate 2/3: 5632 edges and 486 groups checked
+   rate 4/5: 4864 edges and 435 groups checked
+   bank map passed
+
+We also run it on wrong maps, so that a check which passes everything would
+be seen. ``--corrupt KIND`` changes the tables in memory after they are read:
+
+- ``swap-macros`` swaps the lanes and lane groups of g0_odd and g1_odd.
+- ``swap-blocks`` swaps the word and address ranges of blocks 8 and 9 at
+  rate 1/2 (I and Pi1 of v5 in row 1, which the accumulator reads).
+- ``shift-region`` moves region 1 at rate 4/5 up by one word and one macro
+  address.
+
+``make bank-map-corrupt`` runs the normal check first and then each kind, and
+fails if a corrupted map passes or a run stops before its result line. It
+prints the first failure and the error count of each run::
+
+   swap-macros: rate 1/2 block 0: model uses g0_odd, table gives g1_odd; bank map FAILED, 8912 errors
+   swap-blocks: rate 1/2 block 8: word 352 outside 396-439; bank map FAILED, 2052 errors
+   shift-region: rate 4/5 region 1: word 462 outside 463-468; bank map FAILED, 38 errors
+   PASS bank-map-corrupt: 3 corrupted maps fail

@@ -346,8 +346,10 @@ on a read and a write of one macro word at the same edge, and prints the
 cycles of each phase and the stalls. ``tests/unit/core_regress.sh`` builds it
 and runs every case of the manifest with each of its settings, and the
 workload also with back-pressure on the result port and with bad frames in
-between. It fails unless every run prints its pass line. Every case passes
-at every rate and setting.
+between. It fails unless every run prints its pass line. It also fails
+unless every row-1 parity word reaches the parity count in the cycle that the
+model's cycle walk gives, with no tolerance. Every case passes at every rate
+and setting.
 
 Loop distance check
 -------------------
@@ -424,6 +426,18 @@ one region and writes them to the other, so its reads and writes do not match
 lane for lane. Its read masks also stay inside the unit. Its writes are still
 checked, and an accumulator write to a lane whose sweep write-back is
 outstanding fails.
+
+The accumulator's own reads are checked by a bound checker in the core
+regression (``tb/ldpc_core_checks.sv``). It orders every access by the
+schedule: the sweep writes of an iteration come before its accumulator pass,
+and the window groups follow in order. It records the last accumulator read
+of each lane and fails when a write that comes earlier in that order reaches
+the bank in or after the cycle of that read, so a read never takes a lane
+whose write is still in flight. The closest such pair in the regression is
+627, 561 and 570 cycles apart at rates 1/2, 2/3 and 4/5. A mutant in which a
+group reads l_0 from the word that the previous group writes last fails all
+18 runs, and one that starts the accumulator right after the variable sweep
+fails at rate 2/3, where its margin is gone.
 
 A read and a write of one macro word in the same cycle with disjoint lanes is
 no lane hazard, so the assertions pass it. The core testbench fails on it

@@ -81,7 +81,9 @@ or run that shows the fix and whether it has been run.
        the open-items list.
      - Assertions in ``ldpc_core`` on every lane's read-to-write distance
        (bounds 13 for the variable sweep, 16, 20 and 34 for the check sweep),
-       held in the core regression and the top-level testbench.
+       held in the core regression and the top-level testbench. The
+       accumulator's reads have their own bound checker in the core
+       regression.
    * - R10
      - Scan outputs are unconstrained endpoints in ``func``.
      - minor

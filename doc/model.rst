@@ -60,6 +60,9 @@ Commands
      - compares the count with the figures that the core testbench prints in
        ``LOG``, phase by phase and stall by stall
      - 1 s
+   * - ``python3 -m model.cycles --parity FILE``
+     - the cycle of every row-1 parity word, for the core testbench
+     - 1 s
    * - ``python3 -m model.report``
      - the decoding table below and the cycle count
      - 4 s
@@ -183,6 +186,9 @@ RTL. Its constants stand together at the top of the file.
    * - ``ACCUMULATOR_STEPS``
      - 8
      - compute steps of a window group
+   * - ``PARITY_LATENCY``
+     - 2
+     - backward step to its row-1 parity
 
 The sweeps follow these rules:
 
@@ -206,8 +212,10 @@ The accumulator is counted in the same way:
 - The channel values of v3 are read one word a cycle, two or three words for
   each of c_0 to c_3.
 - A group's compute starts the cycle after its last edge data and its last
-  channel word arrive. Step k (k < 4) forms f_k and b_(3-k) and waits until
-  the previous group's f_k and b_(3-k) have had their last write.
+  channel word arrive. Step k forms f_k for k < 4 and b_(7-k) after that,
+  and waits until the previous group's value of that name has had its last
+  write. Each backward step gives one row-1 parity word, which reaches the
+  parity count two cycles later.
 - The writes go in the order of ``core_control.rst``, one a cycle, each after
   its value is formed. The first one waits until the check sweep's last write
   has been registered.

@@ -17,6 +17,7 @@ WRITE_REGISTER = 1          # node or accumulator output to the bank write regis
 CHANNEL_LATENCY = 3         # accumulator channel request to its data
 ACCUMULATOR_SLOTS = 2       # window groups read ahead of the compute
 ACCUMULATOR_STEPS = 8       # four recursion steps, four decision steps
+PARITY_LATENCY = 2          # backward step to its row-1 parity at the parity count
 ITERATION_BOUND = 1400
 
 
@@ -167,6 +168,7 @@ def accumulator(code, iteration, start, sweep_last_write, bank_writes):
     compute_group = compute_step = 0
     collisions = 0
     last_write = None
+    parity = []
     cycle = start + 1
     while next_write < len(writes):
         if cycle > start + 100 * len(writes):
@@ -202,13 +204,15 @@ def accumulator(code, iteration, start, sweep_last_write, bank_writes):
         if compute_group < len(groups):
             ready = (edges_ready.get(compute_group, cycle + 1) <= cycle
                      and channel_ready.get(compute_group, cycle + 1) <= cycle)
-            if ready and compute_step < 4:
-                values = {("f", compute_step), ("b", 3 - compute_step)}
-                if not values & pending:
-                    formed = values
-                    advance = True
-            elif ready:
+            if compute_step < 4:
+                value = ("f", compute_step)
+            else:
+                value = ("b", ACCUMULATOR_STEPS - 1 - compute_step)
+            if ready and value not in pending:
+                formed = {value}
                 advance = True
+                if compute_step >= 4:
+                    parity.append(cycle + PARITY_LATENCY)
 
         # Writes, after the sweep's last write
         written = set()
@@ -228,7 +232,7 @@ def accumulator(code, iteration, start, sweep_last_write, bank_writes):
                 compute_step = 0
                 compute_group += 1
         cycle += 1
-    return dict(last_write=last_write, collisions=collisions,
+    return dict(last_write=last_write, collisions=collisions, parity=tuple(parity),
                 reads=len(reads), writes=len(writes), fetches=len(fetches))
 
 
@@ -258,7 +262,7 @@ def count(rate, iteration=2):
                 spacing=variable["spacing"] + check["spacing"],
                 collisions=variable["collisions"] + check["collisions"]
                 + recursion["collisions"],
-                bound=ITERATION_BOUND)
+                parity=recursion["parity"], bound=ITERATION_BOUND)
 
 
 def wrap_counts(code):
@@ -372,11 +376,38 @@ def compare(path):
     return failures
 
 
+# ROW-1 PARITY FOR THE CORE TESTBENCH
+# One block of 64 words for each rate code and written region, at
+# 64 * (2 * rate + region): the number of parity words of the iteration,
+# then the cycle of each, counted from the iteration's first cycle.
+PARITY_BLOCK = 64
+
+
+def write_parity(path):
+    lines = []
+    for code, rate in enumerate(RATE_NAMES):
+        for region in (0, 1):
+            cycles = count(rate, 2 - region)["parity"]
+            if len(cycles) >= PARITY_BLOCK:
+                raise ValueError("rate %s has %d parity words" % (rate, len(cycles)))
+            lines.append("// rate %s, region %d written" % (rate, region))
+            lines.append("@%x" % (PARITY_BLOCK * (2 * code + region)))
+            lines += ["%04x" % value for value in (len(cycles),) + cycles]
+            print("rate %s region %d: %d parity words, cycles %d to %d"
+                  % (rate, region, len(cycles), cycles[0], cycles[-1]))
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rst", action="store_true")
     parser.add_argument("--compare", type=pathlib.Path)
+    parser.add_argument("--parity", type=pathlib.Path)
     arguments = parser.parse_args()
+    if arguments.parity:
+        write_parity(arguments.parity)
+        return
     if arguments.compare:
         try:
             failures = compare(arguments.compare)

@@ -296,14 +296,47 @@ def check_passes(rate, errors, passes=3):
                 writer[place[(written, "backward", int(decoder.predecessor[window]))]] = iteration
 
 
+# CORRUPTED MAPS
+# Each one changes the tables after they are read, so that a run shows the
+# check failing on a wrong map.
+CORRUPTIONS = {
+    "swap-macros": "lanes of g0_odd and g1_odd swapped",
+    "swap-blocks": "ranges of blocks 8 and 9 (v5's I and Pi1 of row 1) swapped at rate 1/2",
+    "shift-region": "region 1 moved up by one word and one macro address at rate 4/5",
+}
+
+
+def corrupt(kind, macros, rates):
+    try:
+        if kind == "swap-macros":
+            first, second = macros["g0_odd"], macros["g1_odd"]
+            for key in ("group", "lanes"):
+                first[key], second[key] = second[key], first[key]
+        elif kind == "swap-blocks":
+            blocks = rates["1/2"]["blocks"]
+            for key in ("words", "addresses"):
+                blocks[8][key], blocks[9][key] = blocks[9][key], blocks[8][key]
+        elif kind == "shift-region":
+            region = rates["4/5"]["regions"][1]
+            for key in ("words", "addresses"):
+                region[key] = (region[key][0] + 1, region[key][1] + 1)
+    except (KeyError, IndexError, TypeError) as error:
+        raise MapError("cannot corrupt the map with %s: %s is missing" % (kind, error))
+    print("corrupted map: %s" % CORRUPTIONS[kind])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("document", nargs="?", type=pathlib.Path,
                         default=ROOT / "doc" / "bank_map.rst")
+    parser.add_argument("--corrupt", choices=sorted(CORRUPTIONS),
+                        help="check a wrongly changed copy of the tables, which must fail")
     arguments = parser.parse_args()
     errors = []
     try:
         macros, rates = read_document(arguments.document)
+        if arguments.corrupt:
+            corrupt(arguments.corrupt, macros, rates)
         edge_macros = [name for name, m in macros.items() if m is not None]
         if len(edge_macros) != 4 or "channel" not in macros:
             raise MapError("macro table lists %s" % sorted(macros))
@@ -325,7 +358,7 @@ def main():
         print("FAIL: %s" % error)
     if len(errors) > 20:
         print("FAIL: %d more" % (len(errors) - 20))
-    print("bank map %s" % ("FAILED" if errors else "passed"))
+    print("bank map FAILED, %d errors" % len(errors) if errors else "bank map passed")
     sys.exit(1 if errors else 0)
 
 

@@ -11,7 +11,7 @@ cases=$root/tests/cases
 # BUILD
 units=(core load_port channel_bank sequencer address_gen rate_table accumulator parity_count result_port
        edge_bank sram_2p read_funnel write_funnel check_unit variable_unit decision_store clock_gate)
-sources=("$root/tests/unit/ldpc_core_tb.sv")
+sources=("$root/tests/unit/ldpc_core_tb.sv" "$root/tb/ldpc_core_checks.sv")
 for unit in "${units[@]}"; do
     sources+=("$rtl/ldpc_$unit.sv")
 done
@@ -31,6 +31,14 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     exit 1
 }
 
+# ROW-1 PARITY CYCLES OF THE MODEL
+parity=$build/parity.hex
+(cd "$root" && python3 -m model.cycles --parity "$parity") > "$build/parity.log" 2>&1 || {
+    tail -n 5 "$build/parity.log"
+    echo "FAIL core_regress: model parity cycles"
+    exit 1
+}
+
 # RUNS
 # Each case runs with every settings label of the manifest (iNoNeN), and the
 # workload also with result back-pressure and with bad frames in between.
@@ -43,7 +51,7 @@ while read -r name _ _ _ labels _; do
             exit 1
         fi
         settings="+max_iter=${BASH_REMATCH[1]} +offset=${BASH_REMATCH[2]} +early=${BASH_REMATCH[3]}"
-        files="+in=$cases/$name.in.hex +out=$cases/${name}_$label.out.hex"
+        files="+in=$cases/$name.in.hex +out=$cases/${name}_$label.out.hex +parity=$parity +accumulator_distance"
         runs+=("${name}_$label|$files $settings")
         if [[ $name == workload ]]; then
             runs+=("${name}_${label}_stall|$files $settings +stall=1")
@@ -72,13 +80,13 @@ failed=0
 for run in "${runs[@]}"; do
     name=${run%%|*}
     if grep -q "^PASS ldpc_core_tb" "$build/runs/$name.log"; then
-        echo "PASS $name: $(grep -o '[0-9]* frames, [0-9]* beats' "$build/runs/$name.log")"
+        echo "PASS $name: $(grep -o '[0-9]* frames, [0-9]* beats' "$build/runs/$name.log"), $(grep -o '[0-9]* iterations checked' "$build/runs/$name.log") for row-1 parity"
     else
         echo "FAIL $name: $(grep -m 1 '^FAIL\|^MISMATCH\|Error' "$build/runs/$name.log" || echo 'no result line')"
         failed=1
     fi
 done
-grep -h "cycles an iteration\|stalls an iteration" "$build/runs/workload_i10o1e0.log" || failed=1
+grep -h "cycles an iteration\|stalls an iteration\|read-after-write" "$build/runs/workload_i10o1e0.log" || failed=1
 
 if [[ $failed -ne 0 ]]; then
     echo "FAIL core_regress"

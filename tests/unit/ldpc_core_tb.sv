@@ -223,6 +223,59 @@ module ldpc_core_tb;
         end
     end
 
+    // ROW-1 PARITY TIMING
+    // Every row-1 parity word must reach the parity count in the cycle that
+    // the model's cycle walk gives, counted from the iteration's first cycle,
+    // with no tolerance. The model's table holds a block of 64 words for each
+    // rate code and written region: the word count, then each word's cycle.
+    string       parity_file;
+    logic [15:0] parity_cycles [384];
+    int          iteration_start = 0;
+    int          parity_words = 0;
+    int          parity_errors = 0;
+    int          parity_iterations = 0;
+
+    initial begin
+        if (!$value$plusargs("parity=%s", parity_file)) $fatal(1, "no +parity");
+        for (int index = 0; index < 384; index++) begin
+            parity_cycles[index] = 16'hxxxx;
+        end
+        $readmemh(parity_file, parity_cycles);
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            int block;
+            block = 64 * (2 * int'(dut.rate) + int'(dut.region));
+            if (int'(dut.u_sequencer.phase_q) == 1) begin
+                iteration_start = cycle;
+                parity_words = 0;
+            end
+            if (dut.accumulator_parity_valid) begin
+                if ($isunknown(parity_cycles[block]) || parity_words >= int'(parity_cycles[block])
+                    || cycle - iteration_start != int'(parity_cycles[block + 1 + parity_words])) begin
+                    if (parity_errors < 5) begin
+                        $display("PARITY rate %0d region %0d word %0d at cycle %0d of the iteration, model %0d",
+                                 dut.rate, dut.region, parity_words, cycle - iteration_start,
+                                 parity_cycles[block + 1 + parity_words]);
+                    end
+                    parity_errors++;
+                end
+                parity_words++;
+            end
+            if (int'(dut.u_sequencer.phase_q) == 7) begin
+                if (parity_words != int'(parity_cycles[block])) begin
+                    if (parity_errors < 5) begin
+                        $display("PARITY rate %0d region %0d: %0d words in the iteration, model %0d",
+                                 dut.rate, dut.region, parity_words, parity_cycles[block]);
+                    end
+                    parity_errors++;
+                end
+                parity_iterations++;
+            end
+        end
+    end
+
     // Every node output needs its write address ready.
     int orphan_outputs = 0;
 
@@ -270,6 +323,7 @@ module ldpc_core_tb;
                          fill_cycles[rate] / rate_iterations[rate]);
             end
         end
+        $display("row-1 parity: %0d iterations checked, %0d words off the model's cycle", parity_iterations, parity_errors);
         if (orphan_outputs != 0) begin
             $display("FAIL ldpc_core_tb: %0d node outputs without a write address", orphan_outputs);
         end else if (collision_count != 0) begin
@@ -278,6 +332,9 @@ module ldpc_core_tb;
             $display("FAIL ldpc_core_tb: %0d of %0d frames by cycle %0d", checked_frames, frames, cycle);
         end else if (errors != 0) begin
             $display("FAIL ldpc_core_tb: %0d beats differ", errors);
+        end else if (parity_errors != 0 || parity_iterations == 0) begin
+            $display("FAIL ldpc_core_tb: row-1 parity off the model's cycle in %0d places, %0d iterations checked",
+                     parity_errors, parity_iterations);
         end else begin
             $display("PASS ldpc_core_tb: %0d frames, %0d beats", checked_frames, checked_beats);
         end
