@@ -1,8 +1,11 @@
 THREADS ?= 4
 
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
 SYNTH ?= gatesyn
 SYNTH_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))synth.tcl
 SYNTH_RUN = $(SYNTH) --run-record $(@D)/record.json $(SYNTH_SCRIPT)
+SYNTH_ELAB = $(SYNTH) $(TOOLS_DIR)/elaborate.tcl
 
 # Cells barred from synthesis: pads, the plain latch clock gate, the scan and
 # set/reset flops that the scan step or nobody uses, and the layout-only cells.
@@ -13,13 +16,16 @@ PNR ?= laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 SIM ?= poppy
-SIM_RUN = $(SIM) sim
+SIM_RUN = $(SIM) sim --build-threads $(THREADS)
+SIM_BATCH = $(TOOLS_DIR)/sim_batch.sh $(SIM)
+SIM_LINT = $(SIM) verilate --lint-only -Wall
 
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
 
-export THREADS SYNTH_DONT_USE
-
 # Simulator flags that project make files pass through variables
 SIM_TOP_FLAG ?= --top
 SIM_DEFINE_FLAG ?= +define+
+SIM_SEED_FLAG ?= --seed
+
+export THREADS SYNTH_DONT_USE SYNTH_ELAB SIM_RUN SIM_BATCH SIM_LINT SIM_TOP_FLAG SIM_DEFINE_FLAG SIM_SEED_FLAG
