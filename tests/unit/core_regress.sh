@@ -7,8 +7,9 @@ rtl=${RTL_DIR:-$root/rtl}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 jobs=${JOBS:-4}
 cases=$root/tests/cases
+: "${SIM_BATCH:?run through make, which takes the simulator from tools/tools.mk}"
 
-# BUILD
+# SOURCES
 units=(core load_port channel_bank sequencer address_gen rate_table accumulator parity_count result_port
        edge_bank sram_2p read_funnel write_funnel check_unit variable_unit decision_store clock_gate)
 sources=("$root/tests/unit/ldpc_core_tb.sv" "$root/tb/ldpc_core_checks.sv")
@@ -22,14 +23,7 @@ sources+=(
 )
 
 rm -rf "$build"
-mkdir -p "$build/runs"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --top-module ldpc_core_tb --Mdir "$build/obj" -j "$jobs" \
-    "${sources[@]}" > "$build/build.log" 2>&1 || {
-    tail -n 20 "$build/build.log"
-    echo "FAIL core_regress: build, see $build/build.log"
-    exit 1
-}
+mkdir -p "$build"
 
 # ROW-1 PARITY CYCLES OF THE MODEL
 parity=$build/parity.hex
@@ -52,10 +46,10 @@ while read -r name _ _ _ labels _; do
         fi
         settings="+max_iter=${BASH_REMATCH[1]} +offset=${BASH_REMATCH[2]} +early=${BASH_REMATCH[3]}"
         files="+in=$cases/$name.in.hex +out=$cases/${name}_$label.out.hex +parity=$parity +accumulator_distance"
-        runs+=("${name}_$label|$files $settings")
+        runs+=("${name}_$label $files $settings")
         if [[ $name == workload ]]; then
-            runs+=("${name}_${label}_stall|$files $settings +stall=1")
-            runs+=("${name}_${label}_bad|$files $settings +bad=1")
+            runs+=("${name}_${label}_stall $files $settings +stall=1")
+            runs+=("${name}_${label}_bad $files $settings +bad=1")
         fi
     done
 done < "$cases/manifest.txt"
@@ -65,24 +59,22 @@ if [[ ${#runs[@]} -eq 0 ]]; then
     exit 1
 fi
 
-for run in "${runs[@]}"; do
-    name=${run%%|*}
-    # shellcheck disable=SC2086
-    timeout 1200 "$build/obj/Vldpc_core_tb" ${run#*|} > "$build/runs/$name.log" 2>&1 &
-    while [[ $(jobs -r | wc -l) -ge $jobs ]]; do
-        sleep 1
-    done
-done
-wait
+# All runs share one build of the testbench, and each is stopped after 1,200 s.
+printf '%s\n' "${runs[@]}" > "$build/runs.txt"
+$SIM_BATCH "$build/runs" "$build/runs.txt" "$jobs" 1200 ${SIM_DEFINE_FLAG}FUNCTIONAL $SIM_TOP_FLAG ldpc_core_tb \
+    "${sources[@]}" || {
+    echo "FAIL core_regress: build, see $build/runs"
+    exit 1
+}
 
 # RESULTS
 failed=0
 for run in "${runs[@]}"; do
-    name=${run%%|*}
+    name=${run%% *}
     if grep -q "^PASS ldpc_core_tb" "$build/runs/$name.log"; then
         echo "PASS $name: $(grep -o '[0-9]* frames, [0-9]* beats' "$build/runs/$name.log"), $(grep -o '[0-9]* iterations checked' "$build/runs/$name.log") for row-1 parity"
     else
-        echo "FAIL $name: $(grep -m 1 '^FAIL\|^MISMATCH\|Error' "$build/runs/$name.log" || echo 'no result line')"
+        echo "FAIL $name: $(grep -m 1 -i '^FAIL\|^MISMATCH\|error' "$build/runs/$name.log" || echo 'no result line')"
         failed=1
     fi
 done

@@ -1,11 +1,12 @@
 #!/bin/bash
-# Lints each datapath unit in Verilator with -Wall and parses it in Yosys.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/units}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 rtl=${RTL_DIR:-$root/rtl}
+: "${SIM_LINT:?run through make, which takes the simulator and synthesis from tools/tools.mk}"
+: "${SYNTH_ELAB:?run through make, which takes the simulator and synthesis from tools/tools.mk}"
 units=(ldpc_sram_2p ldpc_clock_gate ldpc_edge_bank ldpc_read_funnel ldpc_write_funnel ldpc_check_unit ldpc_variable_unit ldpc_decision_store)
 sources=()
 for unit in "${units[@]}"; do
@@ -18,27 +19,28 @@ models=(
 )
 mkdir -p "$build/lint"
 
+# LINT
 status=0
 for unit in "${units[@]}"; do
-    if verilator --lint-only -Wall -DFUNCTIONAL --top-module "$unit" \
+    if $SIM_LINT ${SIM_DEFINE_FLAG}FUNCTIONAL $SIM_TOP_FLAG "$unit" \
         "$root/tests/unit/lint.vlt" "${sources[@]}" "${models[@]}" > "$build/lint/$unit.log" 2>&1; then
         echo "LINT PASS $unit"
     else
-        grep '^%' "$build/lint/$unit.log" || true
+        grep '^%' "$build/lint/$unit.log" || tail -n 5 "$build/lint/$unit.log"
         echo "LINT FAIL $unit"
         status=1
     fi
 done
 
-# Macro and cell come in as black boxes from their Liberty views
-libraries="read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
-libraries+="; read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+# SYNTHESIS PARSE
+# Macro and cell come in as black boxes from their Liberty views.
+export SYNTH_LIBS=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SYNTH_MACRO_LIBS=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 for unit in "${units[@]}"; do
-    if yosys -q -p "$libraries; read_slang ${sources[*]} --top $unit; hierarchy -check -top $unit" \
-        > "$build/lint/$unit.yosys.log" 2>&1; then
+    if DESIGN=$unit RTL_FILES="${sources[*]}" $SYNTH_ELAB > "$build/lint/$unit.parse.log" 2>&1; then
         echo "PARSE PASS $unit"
     else
-        tail -n 5 "$build/lint/$unit.yosys.log"
+        tail -n 5 "$build/lint/$unit.parse.log"
         echo "PARSE FAIL $unit"
         status=1
     fi

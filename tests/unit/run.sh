@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds and runs every unit testbench in Verilator, stops at the first failure.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,6 +11,7 @@ sram_models=(
 cell_models=("$root/tests/unit/models/sg13g2_slgcp_1.sv")
 rtl=${RTL_DIR:-$root/rtl}
 seed=${SEED:-1}
+: "${SIM_RUN:?run through make, which takes the simulator from tools/tools.mk}"
 benches=${*:-ldpc_sram_2p ldpc_clock_gate ldpc_edge_bank ldpc_read_funnel ldpc_write_funnel ldpc_check_unit ldpc_variable_unit ldpc_decision_store}
 
 if [ $# -eq 0 ]; then
@@ -31,13 +31,8 @@ for bench in $benches; do
 
     rm -rf "$build/$bench"
     mkdir -p "$build/$bench"
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-        --top-module "${bench}_tb" --Mdir "$build/$bench" -j 4 \
-        "${sources[@]}" > "$build/$bench/build.log" 2>&1 || {
-        echo "FAIL $bench: build, see $build/$bench/build.log"
-        exit 1
-    }
-    if ! "$build/$bench/V${bench}_tb" +verilator+seed+"$seed" > "$build/$bench/run.log" 2>&1; then
+    if ! $SIM_RUN ${SIM_DEFINE_FLAG}FUNCTIONAL $SIM_TOP_FLAG "${bench}_tb" $SIM_SEED_FLAG "$seed" \
+        "${sources[@]}" > "$build/$bench/run.log" 2>&1; then
         tail -n 20 "$build/$bench/run.log"
         echo "FAIL $bench"
         exit 1
