@@ -517,7 +517,8 @@ Unit tests
 
 Each unit has a self-checking testbench in ``tests/unit`` against a small
 reference written in the bench, and ``tests/unit/run.sh`` lints every unit,
-builds every bench in Verilator and fails on the first failure. The benches
+parses it in synthesis, builds and runs every bench in the simulator and
+fails on the first failure. The benches
 drive random traffic with these cases:
 
 - edge bank: every address pair, single and pair reads, partial lane masks,
@@ -532,6 +533,6 @@ drive random traffic with these cases:
   pair in the same cycle, inputs driven from registers so that the gated
   clocks race the data as in the core, and a scan capture edge.
 
-The PDK's Verilog of the clock gate uses primitives that Verilator cannot
-read, so the benches use a behavioural model of sg13g2_slgcp_1 in
-``tests/unit/models``.
+The benches use a behavioural model of the clock gate (sg13g2_slgcp_1) in
+``tests/unit/models`` in place of the PDK's Verilog, which is built from
+primitives.
