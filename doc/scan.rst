@@ -31,18 +31,18 @@ in dense and sparse regions alike.
      - length
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 1,935
+     - 1,995
    * - 1
      - ``clk``
-     - 1,935
+     - 1,995
    * - 2
      - ``clk``
-     - 1,935
+     - 1,995
    * - 3
      - ``clk``
-     - 1,934
+     - 1,995
 
-The core holds 7,739 flops. Chains 0 to 3 run from the west edge, where
+The core holds 7,980 flops. Chains 0 to 3 run from the west edge, where
 ``scan_in[3:0]`` lie, to the east edge with ``scan_out[3:0]``.
 
 At the top, each ``clk`` chain port leads into a core (``scan_in[4n+m]`` to
@@ -65,8 +65,8 @@ net in front of the core are removed, since the segment replaces them.
      - flops
    * - 0 to 15
      - ``clk``
-     - 1,960 or 1,961
-     - a segment of 25 to 27 top flops (input FIFO read side, frame
+     - 2,021 or 2,022
+     - a segment of 26 or 27 top flops (input FIFO read side, frame
        assembler, dispatcher, arbiter, counters), then chain m of core n for
        chain 4n+m
    * - 16
@@ -78,7 +78,7 @@ net in front of the core are removed, since the segment replaces them.
      - 1,192
      - input FIFO write side and storage
 
-The top's 418 ``clk`` flops thus add 26 cycles to a shift, which takes 1,961
+The top's 418 ``clk`` flops thus add 27 cycles to a shift, which takes 2,022
 cycles.
 
 Test mode
@@ -154,10 +154,10 @@ check every control output for 32 cycles after the release.
      - result
      - run time
    * - ``make scan-core``
-     - 4 chains of 1,934 to 1,935 flops
+     - 4 chains of 1,995 flops
      - 25 s (global placement and placement)
    * - ``make scan-top``
-     - 18 chains, 16 of them in ``clk`` at 1,960 to 1,961 flops, 20
+     - 18 chains, 16 of them in ``clk`` at 2,021 to 2,022 flops, 20
        synchronizer pairs
      - about 20 s (synthesis to placement)
    * - ``make scan-sim-core``

@@ -79,7 +79,9 @@ signoff:
 	$(call signoff_step,flat-timing,$(MAKE) -f flow/signoff.mk flat-timing); \
 	$(call signoff_step,bank-map,$(MAKE) -f Makefile bank-map); \
 	$(call signoff_step,floorplan,$(MAKE) -f Makefile ci-core-floorplan ci-top-floorplan SCAN_STITCHED=1); \
+	$(call signoff_step,exceptions,$(MAKE) -f flow/exceptions.mk exception-report); \
 	$(call signoff_step,views,$(MAKE) -f flow/signoff.mk views); \
+	$(call signoff_step,pictures,$(MAKE) -f flow/route.mk route-pictures); \
 	echo; \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/signoff-core.log $(SIGNOFF_STEPS)/signoff-top.log; \
 	grep -h '^flat timing' $(SIGNOFF_STEPS)/flat-timing.log; \
