@@ -314,7 +314,10 @@ Vectors
 and the list of cases are in ``tests/cases/README.rst``. Every decodable case
 decodes to the sent bits with parity good at its first settings label, the
 ``noisy`` case ends with parity bad, and the ``v3err`` frames decode with six
-v3 values received at magnitude 3 with the wrong sign.
+v3 values received at magnitude 3 with the wrong sign. The ``checkpair``
+frames are noise-free except for two weak wrong-sign values in one column, so
+that the first iteration leaves exactly two unsatisfied checks in each of two
+rows.
 
 Limits
 ------

@@ -52,9 +52,9 @@ reset values.
      - what it checks
      - covers
    * - ``rate12``
-     - The two v3-error frames, whose v3 bits have sign errors, then three
-       rate-1/2 frames, all with early stop on. Results, iterations, parity
-       status, counters and an idle ``STATUS``.
+     - A v3-error frame, whose v3 bits have sign errors, three rate-1/2
+       frames and the second v3-error frame, all with early stop on. Results,
+       iterations, parity status, counters and an idle ``STATUS``.
      - R2, R3, R4 (RTL equal to the model)
    * - ``rate23``
      - Three rate-2/3 frames with early stop on.
@@ -80,9 +80,10 @@ reset values.
      - Eight malformed frames and stray beats between four good frames:
        short, a single beat, long with and without a later ``tlast``, rate
        code 3 ended by ``tlast`` and by a new frame, a restart, and a rate-2/3
-       header with the length of rate 4/5. The last good frame carries other
-       rate codes after its first beat. Only the good frames come out, and
-       ``FRAMES_DROPPED`` reads 8.
+       header with the length of rate 4/5. The good frames are the two
+       v3-error frames, which share a core, and one frame each at 2/3 and
+       4/5. The last good frame carries other rate codes after its first
+       beat. Only the good frames come out, and ``FRAMES_DROPPED`` reads 8.
      - R6, input frame rules
    * - ``settings``
      - A dropped frame, then six frames, each decoded with the ``MAX_ITER``,
@@ -102,52 +103,255 @@ reset values.
        together. ``CTRL.enable`` cleared in a frame holds the input for 300
        ``dmd_clk`` cycles with ``STATUS`` showing the open frame. Two frames
        end on each phase of ``clk``, one of each pair stopped after one
-       iteration with bad parity. ``COUNT_CLEAR`` and an ``IRQ_STATUS`` write
-       each meet a frame-done event. ``irq`` follows every change of status
-       and enable.
-     - R8, requests that meet, register table
+       iteration with bad parity and the other a ``checkpair`` frame. Two
+       more ``checkpair`` frames are held at their last beat, so that
+       ``COUNT_CLEAR`` and an ``IRQ_STATUS`` write each meet a frame-done
+       event. ``irq`` follows every change of status and enable. The four
+       ``checkpair`` frames fall on the four cores, and each must stop after
+       three iterations, not after the first, whose only unsatisfied checks
+       are two in one lane group of each of rows 2 and 3.
+     - R8, requests that meet, register table, parity count
    * - ``reset_clk``
      - ``rst_n`` while one frame is being sent out and the next is half taken
        in. Both are lost. The counters and ``IRQ_STATUS`` read 0 afterwards,
        and ``IRQ_ENABLE`` keeps its value. A frame is offered and
        ``m_axis_tready`` is high as the reset ends, and the next two frames
-       decode.
+       decode. Frames run at i1o1e0, since only the traffic around the reset
+       matters.
      - reset table, ``rst_n``
    * - ``reset_dmd``
      - ``dmd_rst_n`` while one frame is half taken in and an earlier one is
        being sent out slowly. The open frame is dropped and counted, and
        decoding and output go on. A frame is offered as the reset ends.
+       Frames run at i1o1e0.
      - reset table, ``dmd_rst_n``
    * - ``workload``
-     - The iteration measurement below, then eight rate-1/2 frames at ten
-       iterations with early stop off. ``STATUS`` is polled while the eight
-       frames are in flight, and every core must show busy. Since every core
-       has a second channel half, frames 5 to 8 must all be taken in before
-       frame 1 comes out. Prints both figures, fails when either is over its
-       limit, and gives the activity for power.
-     - R1, throughput figures
+     - The iteration measurement below, then the sustained run. Eight frames
+       at ten iterations with early stop off follow each other, and a ninth
+       at i1o1e0 finds every channel half taken, so its first beat waits at
+       the dispatcher until a core is free. ``STATUS`` is polled while the
+       frames are in flight, and every core must show busy, and it must read
+       idle at the end. Since every core has a second channel half, frames 5
+       to 8 must all be taken in before frame 1 comes out. Prints both
+       figures and the cycles an iteration at every rate, fails when any of
+       them is over its limit, and gives the activity for power.
+     - R1, throughput figures, S2 at the dispatcher
+
+The partition's configuration runs ``workload`` alone, with ``u_core0`` as
+the design under test.
 
 Figures
 -------
 
-``FIGURE frame_interval_cycles`` is the mean number of ``clk`` cycles between
-the last output beats of frames 4 and 8 of the sustained rate-1/2 run. Frames 5
-to 8 each waited for a core, so all four cores are busy over that interval.
-The run fails above 3,500 cycles. The sustained frames come after the
-iteration measurement, which has already passed six frames through the cores,
-so a core that stops taking frames after its first ones raises the figure.
-
 ``FIGURE iteration_cycles`` is the worst cycles per iteration over the three
-rates. For each rate the bench takes the workload frame that stops earliest
-with early stop on, after n iterations. It decodes that frame with early stop
-on and then off, and for each it measures the ``clk`` cycles from the
-acceptance of its last input beat to its first output beat. The difference of
-the two is 10 - n iterations, since the FIFO, dispatch, load and output delays
-are the same in both, so the figure is that difference divided by 10 - n and
-rounded up. The three rates are decoded together, fastest first. If ``STATUS``
-shows that two of them share a core, or one waits for the output of another,
-those frames are decoded again one at a time. The run fails above 1,400
-cycles.
+rates, and the run fails when any rate is over 1,400 cycles. For each rate the
+bench takes the workload frame that stops earliest with early stop on, after
+n iterations. It decodes that frame with early stop on and then off, and for
+each it measures the ``clk`` cycles from the acceptance of its last input beat
+to its first output beat. The difference of the two is 10 - n iterations,
+since the FIFO, dispatch, load and output delays are the same in both, so the
+figure is that difference divided by 10 - n and rounded up. The three frames
+with early stop on are decoded together, fastest first. If ``STATUS`` shows
+that two of them share a core, or one waits for the output of another, those
+frames are decoded again one at a time. The same frames with early stop off
+are frames 1 to 3 of the sustained run, each taken by an idle core, and one
+that waits for the output of the frame before it is decoded again alone.
+
+``FIGURE frame_interval_cycles`` is the mean number of ``clk`` cycles between
+the last output beats of frames 4 and 8 of the sustained run. Frames 4 to 8
+are at rate 1/2 and frames 5 to 8 each waited for a core, so all four cores
+are busy over that interval and each delivers one rate-1/2 frame in it. The
+run fails above 3,500 cycles.
+Frames 5 and 6 are the two ``noisy`` frames. Their results were made with
+early stop on, which they never use, and the bench checks at load time that
+neither converges.
+
+Run time
+--------
+
+Sign-off's build took 31 s to 35 s of CPU for the ten runs together, and 40 s while the machine carried a load of 16 on its 15 cores. The
+cycle counts below do not depend on the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk`` cycles
+   * - ``rate12``
+     - 13,593
+   * - ``rate23``
+     - 12,755
+   * - ``rate45``
+     - 9,677
+   * - ``backpressure``
+     - 17,957
+   * - ``malformed``
+     - 12,187
+   * - ``settings``
+     - 28,821
+   * - ``registers``
+     - 7,955
+   * - ``reset_clk``
+     - 4,609
+   * - ``reset_dmd``
+     - 4,467
+   * - ``workload``
+     - 39,435
+
+The watchdog ends a run at 40,000 ``clk`` cycles, ``settings`` at 60,000 and
+``workload`` at 80,000.
+
+Mutants
+-------
+
+Sign-off's mutant check left seven survivors at the partition and nine at the
+top. We injected each by hand into a copy of the RTL, with the change limited
+to the instance that sign-off named, and ran the ten runs in the simulator.
+Where no run saw a difference we also put the change into all four cores.
+The unchanged RTL passes every run.
+
+- Partition: sign-off's mutant check of the partition, run again with this
+  bench, caught 45 of the 50 mutants. The five survivors are 11, 18, 95, 103
+  and 107.
+- Top: sign-off's mutant check of the top was not run, because its proofs
+  need more memory than the machine has. Instead we ran the ten runs on the
+  mutated netlist that its last run left, one mutant at a time. The unmutated
+  netlist passes, every mutant caught before is still caught, 19 and 100 are
+  now caught, and 0, 18, 20, 92, 94, 99 and 104 survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - level
+     - change
+     - caught by, or why not
+     - confirmed by
+   * - 2
+     - core
+     - ``decoding`` stuck at 1 in ``status_busy`` (``ldpc_core.sv``:202)
+     - ``workload``: ``STATUS`` read when idle at the end
+     - hand injection, partition check
+   * - 11
+     - core
+     - ``phase_q == CHECK_START`` stuck at 0 in the spacing counters
+       (``ldpc_sequencer.sv``:208), so the first check group loses its four
+       extra cycles
+     - Not caught. The check walker's restart and the first group's own six
+       or more reads already keep that group's last read far enough from the
+       variable sweep's last, so no cycle of any run changes. Not proved
+       equivalent.
+     - hand injection, all cores
+   * - 18
+     - core
+     - ``read_half_q`` held at 0 outside ``read_load``
+       (``ldpc_accumulator.sv``:314)
+     - Not caught. It only repeats the first half of a split accumulator read
+       when a stall falls between the two halves, and no rate's schedule has
+       such a stall. Not proved equivalent.
+     - hand injection, all cores
+   * - 25
+     - core
+     - row-1 flag of message entry 2 stuck at 0
+       (``ldpc_variable_unit.sv``:100)
+     - ``workload``: the ``noisy`` frames of the sustained run, one of which
+       falls on ``u_core0``. A frame that converges hides the changed
+       message.
+     - hand injection, partition check
+   * - 95
+     - core
+     - edge SRAM write enabled in test mode (``ldpc_sram_2p.sv``:19,
+       ``u_bank0.u_even``)
+     - Not caught. It differs only with ``test_mode`` high, which the bench
+       holds low as the interface note requires in operation. Not equivalent.
+     - hand injection
+   * - 103
+     - core
+     - ``reads_active_q | read_valid`` stuck at 0 in the accumulator's
+       ``busy`` (``ldpc_accumulator.sv``:1062)
+     - Not caught. ``writes_active_q`` is set with the reads at the start and
+       clears only at the last group's write-back, which needs that group's
+       reads, so ``busy`` never changes. Not proved equivalent.
+     - hand injection, all cores
+   * - 107
+     - core
+     - channel SRAM write enabled in test mode (``ldpc_sram_2p.sv``:19,
+       ``u_channel.u_sram``)
+     - Not caught, test mode only, as 95.
+     - hand injection
+   * - 0
+     - top
+     - bit 1 of the fine rotation index of position 20 stuck at 0
+       (``ldpc_write_funnel.sv``:38, ``u_core3``)
+     - Not caught. Position 20 then reads lane 16 or 17 instead of 18 or 19,
+       and lanes 12 to 23 of the source are all empty. Proved equivalent
+       by a one-off Yosys equivalence check of the funnel, not by sign-off.
+     - hand injection, all cores, proof
+   * - 18
+     - top
+     - edge SRAM read enabled in test mode (``ldpc_sram_2p.sv``:18,
+       ``u_core2.u_bank1.u_even``)
+     - Not caught, test mode only, as 95.
+     - hand injection
+   * - 19
+     - top
+     - bit 1 of the count of unsatisfied checks over lanes 0 to 6 stuck at 0
+       (``ldpc_parity_count.sv``:17, ``u_core3``)
+     - ``registers``: the ``checkpair`` frame on ``u_core3`` stops after the
+       first iteration with parity good and two wrong bits
+     - hand injection, mutated netlist
+   * - 20
+     - top
+     - ``clear_count`` steps from 3 back to 2 while the flush waits
+       (``ldpc_input_fifo.sv``:169)
+     - Not caught. After a ``rst_n`` of 11 ``clk`` cycles or more,
+       ``s_axis_tready`` rises one ``dmd_clk`` cycle later (10 instead of 9),
+       inside the limit of 20. Not equivalent.
+     - hand injection with longer resets
+   * - 92
+     - top
+     - channel bank ``read_enable_q`` stuck at 1 (``ldpc_channel_bank.sv``:21,
+       ``u_core0``)
+     - Not caught. The extra reads only change the macro output between
+       requests, which nothing samples, and a read never changes the array.
+       Not proved equivalent.
+     - hand injection, all cores
+   * - 94
+     - top
+     - odd edge SRAM also read for a single read of an even word
+       (``ldpc_edge_bank.sv``:30, ``u_core3.u_bank1``)
+     - Not caught. The odd word of a single read is never used. Not proved
+       equivalent.
+     - hand injection, all cores
+   * - 99
+     - top
+     - ``tag_q`` takes ``frame_tag`` in every idle cycle
+       (``ldpc_sequencer.sv``:380, ``u_core3``)
+     - Not caught. The result port takes the tag only when a frame finishes.
+       A one-off Yosys induction from the zero state, with the walkers' outputs
+       free, proved that the two tags agree in every phase but the idle one.
+     - hand injection, all cores, proof
+   * - 100
+     - top
+     - ``skid_start`` stuck at 0 (``ldpc_dispatcher.sv``:102)
+     - ``workload``: the ninth frame of the sustained run waits in the
+       dispatcher's skid register, loses its start flag and never comes out,
+       so the run ends by watchdog. In ``backpressure`` the first such frame
+       is dropped by ``dmd_rst_n``, and the beat that the mutant sent on
+       blocks the load bus, which keeps the second frame out of the skid
+       register.
+     - hand injection, mutated netlist
+   * - 104
+     - top
+     - ``return_valid & return_mask[lane]`` stuck at 1 for lane 8 of slot 1,
+       item 6 (``ldpc_accumulator.sv``:384, ``u_core2``)
+     - Not caught. The extra loads come from idle tags or masked lanes, and no
+       run shows a difference even with the change in all four cores. We did
+       not find an input that shows it, and it is not proved equivalent.
+     - hand injection, all cores
+
+The three test-mode mutants would be seen by a simulation that checks the
+SRAM enables during scan shift, not by this bench.
 
 Not covered
 -----------
@@ -170,12 +374,10 @@ Not covered
   still being taken in, so the case cannot be set up from the ports.
 - After a reset, ``s_axis_tready`` is held only to the limit of 20
   ``dmd_clk`` cycles. The design takes at most 13 in these runs, so a release
-  that comes a cycle or two late still passes.
+  that comes a cycle or two late still passes (top mutant 20).
 - ``test_mode`` stays at 0. The interface note says that test mode disables
   the SRAMs, but it gives no result at the ports for a frame sent in test
   mode, so the bench does not check it.
-- A count of unsatisfied checks that goes wrong only when two or three of them
-  fall in one group of lanes shows at the ports only as an early stop one
-  iteration too soon, on a frame that reaches an iteration with that few
-  unsatisfied checks. The vectors do not mark such frames, and no run is known
-  to meet one.
+- The count of unsatisfied checks is tested with two of them in lanes 0 and
+  1, and in lanes 5 and 6, of one group. Other small counts that fall in one
+  group are not set up.

@@ -4,7 +4,7 @@ import sys
 
 import numpy as np
 
-from model.channel import random_frame, raw_errors
+from model.channel import quantize, random_frame, raw_errors
 from model.code import INFO_BITS, RATE_NAMES, RATES, get_code
 from model.decoder import Settings, decode
 
@@ -12,6 +12,11 @@ CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 OUTPUT_BEATS = INFO_BITS // 32
 V3_ERRORS = (5, 100, 301, 302, 777, 1000)
 V3_ERROR_VALUE = 3
+# Two weak errors in column 0 of rate 1/2 leave exactly two unsatisfied checks
+# in one lane group of each of rows 2 and 3 after the first iteration. They sit
+# in lanes 0 and 1, then 5 and 6.
+PAIR_ERRORS = ((0, 1), (17, 18))
+PAIR_ERROR_VALUE = 2
 
 # CASES
 # name, seed, settings labels, expected outcome, frames as (rate, Eb/N0)
@@ -26,6 +31,7 @@ CASES = [
     ("settings", 16, ["i10o1e1", "i3o2e0", "i20o0e0", "i1o1e0"], "any",
      [("1/2", 3.5)] * 4),
     ("noisy", 17, ["i10o1e1"], "fail", [("1/2", 1.0)] * 2),
+    ("checkpair", 18, ["i10o1e1"], "decode", [("1/2", None)] * 2),
 ]
 
 
@@ -60,6 +66,16 @@ def v3_error_frame(code, rng):
     return info, codeword, soft
 
 
+# The frame is all zeros, because only then are the punctured bits right
+# after the first iteration, when their decisions come from zero totals.
+def pair_error_frame(code, positions):
+    info = np.zeros(INFO_BITS, dtype=np.uint8)
+    codeword = code.encode(info)
+    soft = quantize(1.0 - 2.0 * codeword[:code.n_sent])
+    soft[list(positions)] = -PAIR_ERROR_VALUE
+    return info, codeword, soft
+
+
 def build_case(name, seed, labels, expect, frames):
     rng = np.random.default_rng(seed)
     inputs = []
@@ -68,6 +84,8 @@ def build_case(name, seed, labels, expect, frames):
         code = get_code(rate)
         if name == "v3err":
             info, codeword, soft = v3_error_frame(code, rng)
+        elif name == "checkpair":
+            info, codeword, soft = pair_error_frame(code, PAIR_ERRORS[number])
         else:
             info, codeword, soft = random_frame(code, ebn0, rng)
         inputs += input_beats(rate, soft)

@@ -898,6 +898,8 @@ module ldpc_tb;
     endtask
 
     // RUN: ONE RATE
+    // The second v3-error frame goes last, so that it queues behind the
+    // first one and not behind a slow frame.
     task automatic run_rate(input string name, input int expected_rate, input bit with_v3err = 1'b0);
         int first;
         int v3err;
@@ -905,7 +907,6 @@ module ldpc_tb;
         if (with_v3err) begin
             load_case("v3err", '{"i10o1e1"}, v3err);
             transfer = send_frame(v3err, "i10o1e1");
-            transfer = send_frame(v3err + 1, "i10o1e1");
         end
         load_case(name, '{"i10o1e1"}, first);
         for (int frame = first; frame < lib_first.size(); frame++) begin
@@ -913,6 +914,9 @@ module ldpc_tb;
                 fail($sformatf("%s is at rate %s", lib_name[frame], rate_text(lib_rate[frame])));
             end
             transfer = send_frame(frame, "i10o1e1");
+        end
+        if (with_v3err) begin
+            transfer = send_frame(v3err + 1, "i10o1e1");
         end
         wait_drained();
         check_counters(name);
@@ -1020,9 +1024,10 @@ module ldpc_tb;
         // rate 2/3 header with the length of a rate 4/5 frame
         send_part(r23 + 1, 0, 160, 1'b1, -1, 159);
 
-        // restarted, a new frame begins at beat 100
+        // restarted, a new frame begins at beat 100. This good frame shares
+        // a core with the first one, so it is the other short v3-error frame.
         send_part(r23 + 1, 0, 100, 1'b1, -1, -1);
-        transfer = send_frame(r45 + 1, "i10o1e1");
+        transfer = send_frame(v3err + 1, "i10o1e1");
 
         // rate code 3, ended by a new frame
         send_part(r45 + 2, 0, 10, 1'b1, 3, -1);
@@ -1122,7 +1127,7 @@ module ldpc_tb;
 
     // RUN: REGISTERS AND EVENTS
     task automatic run_registers();
-        int v3err;
+        int checkpair;
         int settings;
         int first;
         int held;
@@ -1131,7 +1136,7 @@ module ldpc_tb;
         longint write_edge;
         longint read_edge;
 
-        load_case("v3err", '{"i10o1e1"}, v3err);
+        load_case("checkpair", '{"i10o1e1"}, checkpair);
         load_case("settings", '{"i1o1e0"}, settings);
 
         // register file at rest
@@ -1171,33 +1176,32 @@ module ldpc_tb;
 
         // Six frames: two pairs finish on either phase of clk, each pair with
         // one frame stopped after one iteration with bad parity, and the last
-        // two are held at their last beat to meet register writes.
+        // two are held at their last beat to meet register writes. The
+        // one-iteration frames go first, so that the held frames find their
+        // cores idle.
         reg_write(REG_IRQ_ENABLE, 32'h7);
-        first = send_frame(v3err, "i10o1e1", 0);
+        write_settings(1, 1, 1'b0);
+        first = send_frame(settings, "i1o1e0", 0);
 
         // CTRL.enable cleared in a frame holds it at a beat boundary
         wait_beats_taken(first, 60);
-        reg_write(REG_CTRL, 32'h2);
+        reg_write(REG_CTRL, 32'h0);
         wait_dmd(8);
         input_blocked = 1'b1;
         wait_dmd(300);
         reg_check(REG_STATUS, 32'h100, 32'h100, "STATUS input frame open while enable is 0");
         input_blocked = 1'b0;
-        reg_write(REG_CTRL, 32'h3);
+        reg_write(REG_CTRL, 32'h1);
 
         wait_beats_taken(first, 100);
-        write_settings(1, 1, 1'b0);
-        transfer = send_frame(settings, "i1o1e0", 0);
-        wait_beats_taken(transfer, 100);
-        write_settings(10, 1, 1'b1);
-        transfer = send_frame(v3err + 1, "i10o1e1", 1);
-        wait_beats_taken(transfer, 100);
-        write_settings(1, 1, 1'b0);
         transfer = send_frame(settings + 1, "i1o1e0", 1);
         wait_beats_taken(transfer, 100);
         write_settings(10, 1, 1'b1);
-        held = send_frame(v3err, "i10o1e1");
-        transfer = send_frame(v3err + 1, "i10o1e1");
+        transfer = send_frame(checkpair + 1, "i10o1e1", 0);
+        wait_beats_taken(transfer, 100);
+        transfer = send_frame(checkpair, "i10o1e1", 1);
+        held = send_frame(checkpair, "i10o1e1");
+        transfer = send_frame(checkpair + 1, "i10o1e1");
         transfer_hold_last[held] = 1'b1;
         transfer_hold_last[held + 1] = 1'b1;
 
@@ -1259,7 +1263,7 @@ module ldpc_tb;
         check_counters("IRQ_ENABLE bit 0 only");
         reg_write(REG_IRQ_STATUS, 32'h4);
         check_counters("IRQ_STATUS cleared");
-        send_part(v3err, 0, 20, 1'b1, -1, 19);
+        send_part(checkpair, 0, 20, 1'b1, -1, 19);
         wait_drained();
         check_counters("drop with its interrupt disabled");
         reg_write(REG_IRQ_ENABLE, 32'h2);
@@ -1272,22 +1276,25 @@ module ldpc_tb;
     endtask
 
     // RUN: RESET OF clk
+    // Both reset runs decode one iteration a frame, since only the traffic
+    // around the reset matters.
     task automatic run_reset_clk();
-        int v3err;
+        int settings;
         int transfer;
-        load_case("v3err", '{"i10o1e1"}, v3err);
+        load_case("settings", '{"i1o1e0"}, settings);
         reg_write(REG_IRQ_ENABLE, 32'h7);
-        send_part(v3err, 0, 30, 1'b1, -1, 29);
+        write_settings(1, 1, 1'b0);
+        send_part(settings, 0, 30, 1'b1, -1, 29);
         wait_drained();
         check_counters("before the clk reset");
 
         // one frame half sent out, the next half taken in
         sink_ready_percent = 10;
-        transfer = send_frame(v3err, "i10o1e1");
+        transfer = send_frame(settings, "i1o1e0");
         while (transfer_first_output[transfer] < 0) begin
             @(posedge clk);
         end
-        transfer = send_frame(v3err + 1, "i10o1e1");
+        transfer = send_frame(settings + 1, "i1o1e0");
         wait_beats_taken(transfer, 100);
         pause_source();
         if (sink_beat == 0) begin
@@ -1315,8 +1322,8 @@ module ldpc_tb;
         input_ignore = 1'b0;
         sink_ignore = 1'b0;
         sink_ready_percent = 100;
-        transfer = send_frame(v3err + 1, "i10o1e1");
-        transfer = send_frame(v3err, "i10o1e1");
+        transfer = send_frame(settings + 2, "i1o1e0");
+        transfer = send_frame(settings + 3, "i1o1e0");
         source_pause = 1'b0;
         check_counters("right after the clk reset");
         reg_check(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE kept through the clk reset");
@@ -1326,18 +1333,19 @@ module ldpc_tb;
 
     // RUN: RESET OF dmd_clk
     task automatic run_reset_dmd();
-        int v3err;
+        int settings;
         int transfer;
-        load_case("v3err", '{"i10o1e1"}, v3err);
+        load_case("settings", '{"i1o1e0"}, settings);
+        write_settings(1, 1, 1'b0);
 
         // a frame decoding and being sent out slowly, the next one half taken in
         sink_ready_percent = 5;
-        transfer = send_frame(v3err, "i10o1e1");
-        transfer = send_frame(v3err + 1, "i10o1e1");
+        transfer = send_frame(settings, "i1o1e0");
+        transfer = send_frame(settings + 1, "i1o1e0");
         while (transfer_first_output[transfer - 1] < 0) begin
             @(posedge clk);
         end
-        transfer = send_frame(v3err, "i10o1e1");
+        transfer = send_frame(settings + 2, "i1o1e0");
         wait_beats_taken(transfer, 100);
         pause_source();
         if (sink_beat == 0) begin
@@ -1353,8 +1361,8 @@ module ldpc_tb;
                     drop_event();
                 end
                 input_state = INPUT_IDLE;
-                transfer = send_frame(v3err + 1, "i10o1e1");
-                transfer = send_frame(v3err, "i10o1e1");
+                transfer = send_frame(settings + 3, "i1o1e0");
+                transfer = send_frame(settings, "i1o1e0");
                 // A beat offered before the reset acts may be lost with the
                 // FIFO, so the next frame waits for the release.
                 @(posedge dmd_rst_n);
@@ -1383,7 +1391,7 @@ module ldpc_tb;
         shared = ($countones(status[3:0]) != 3);
         wait_drained();
         for (int index = 0; index < 3; index++) begin
-            if (shared || (index > 0 && transfer_first_output[transfers[index]] <= transfer_done[transfers[index - 1]] + 2)) begin
+            if (shared || (index > 0 && waited_for_output(transfers[index], transfers[index - 1]))) begin
                 transfers[index] = send_frame(frames[index], label);
                 wait_drained();
             end
@@ -1391,15 +1399,24 @@ module ldpc_tb;
         end
     endtask
 
+    function automatic bit waited_for_output(int transfer, int previous);
+        return transfer_first_output[transfer] <= transfer_done[previous] + 2;
+    endfunction
+
     localparam int INTERVAL_LIMIT = 3500;
     localparam int ITERATION_LIMIT = 1400;
 
     task automatic run_workload();
         int workload;
-        int sustained [$];
+        int noisy;
+        int settings;
         int chosen [3];
         int iterations [3];
         int candidate;
+        int others [$];
+        int sustained [$];
+        int measured [3];
+        int stalled;
         longint quick [3];
         longint slow [3];
         longint per_iteration;
@@ -1410,6 +1427,18 @@ module ldpc_tb;
         bit polling;
 
         load_case("workload", '{"i10o1e0", "i10o1e1"}, workload);
+        load_case("noisy", '{"i10o1e1"}, noisy);
+        load_case("settings", '{"i1o1e0"}, settings);
+
+        // The noisy frames run with early stop off although their results
+        // were made with it on. That holds only while they never converge.
+        for (int frame = noisy; frame < noisy + 2; frame++) begin
+            if (lib_result_iterations[$sformatf("%0d:i10o1e1", frame)] != 10
+                || lib_results[result_base(frame, "i10o1e1")][37]) begin
+                fail($sformatf("bench error: %s converges, so its result depends on early stop", lib_name[frame]));
+                finish_run();
+            end
+        end
 
         // ITERATION CYCLES
         // The same frame is decoded with early stop on (n iterations) and off
@@ -1419,7 +1448,7 @@ module ldpc_tb;
         // shortest decode comes out first.
         for (int rate = 0; rate < 3; rate++) begin
             chosen[2 - rate] = -1;
-            for (int frame = workload; frame < lib_first.size(); frame++) begin
+            for (int frame = workload; frame < noisy; frame++) begin
                 candidate = lib_result_iterations[$sformatf("%0d:i10o1e1", frame)];
                 if (lib_rate[frame] == rate && candidate < 10
                     && (chosen[2 - rate] < 0 || candidate < iterations[2 - rate])) begin
@@ -1434,37 +1463,39 @@ module ldpc_tb;
         end
         reg_write(REG_CTRL, 32'h3);
         measure_latency(chosen, "i10o1e1", quick);
-        reg_write(REG_CTRL, 32'h1);
-        measure_latency(chosen, "i10o1e0", slow);
 
-        worst = 0;
-        for (int index = 0; index < 3; index++) begin
-            per_iteration = (slow[index] - quick[index] + (10 - iterations[index]) - 1) / (10 - iterations[index]);
-            $display("rate %s: %0d cycles to output at ten iterations, %0d at %0d, %0d cycles an iteration",
-                rate_text(lib_rate[chosen[index]]), slow[index], quick[index], iterations[index], per_iteration);
-            if (per_iteration > worst) begin
-                worst = per_iteration;
+        // SUSTAINED RUN
+        // Frames 1 to 3 are the chosen frames at ten iterations, each taken by
+        // an idle core, and give the second latency of each rate. Frames 4 to 8
+        // are at rate 1/2, and 5 to 8 each wait in the second channel half of
+        // a core. The noisy frames are 5 and 6, because decisions of a frame
+        // that never converges show the smallest error in a message.
+        for (int frame = workload; frame < noisy; frame++) begin
+            if (lib_rate[frame] == 0 && frame != chosen[2]) begin
+                others.push_back(frame);
             end
         end
-        $display("FIGURE iteration_cycles %0d", worst);
-        if (worst > ITERATION_LIMIT) begin
-            fail($sformatf("%0d cycles an iteration is over %0d", worst, ITERATION_LIMIT));
-        end
-
-        // SUSTAINED RATE 1/2
-        // Eight frames at ten iterations keep four cores busy. The mean interval
-        // is taken over the last four frames, each of which waited for a core.
-        // The measurement above has already passed six frames through the
-        // cores, so a core that stops taking frames after its first few shows here.
-        for (int frame = workload; frame < lib_first.size(); frame++) begin
-            if (lib_rate[frame] == 0 && sustained.size() < 8) begin
-                sustained.push_back(send_frame(frame, "i10o1e0"));
-            end
-        end
-        if (sustained.size() != 8) begin
-            fail("workload case has fewer than eight rate 1/2 frames");
+        if (others.size() < 3) begin
+            fail("workload case has fewer than four rate 1/2 frames");
             finish_run();
         end
+        reg_write(REG_CTRL, 32'h1);
+        for (int index = 0; index < 3; index++) begin
+            sustained.push_back(send_frame(chosen[index], "i10o1e0"));
+        end
+        sustained.push_back(send_frame(others[0], "i10o1e0"));
+        sustained.push_back(send_frame(noisy, "i10o1e1"));
+        sustained.push_back(send_frame(noisy + 1, "i10o1e1"));
+        sustained.push_back(send_frame(others[1], "i10o1e0"));
+        sustained.push_back(send_frame(others[2], "i10o1e0"));
+
+        // A ninth frame finds every channel half taken. Its first beat must
+        // wait at the dispatcher until frame 1 is decoded, and it runs one
+        // iteration so that it ends behind frame 8.
+        wait_beats_taken(sustained[7], 100);
+        reg_write(REG_MAX_ITER, 32'd1);
+        stalled = send_frame(settings, "i1o1e0");
+        wait_input_stall(stalled, 0, "behind eight frames");
 
         // STATUS is polled until the frames are out, and every core must show busy.
         busy_seen = 4'd0;
@@ -1483,6 +1514,32 @@ module ldpc_tb;
             fail($sformatf("STATUS showed busy cores %b only during the sustained run", busy_seen));
         end
 
+        // A chosen frame that waited for the output of the one before it is
+        // decoded again alone.
+        for (int index = 0; index < 3; index++) begin
+            measured[index] = sustained[index];
+            if (index > 0 && waited_for_output(measured[index], sustained[index - 1])) begin
+                measured[index] = send_frame(chosen[index], "i10o1e0");
+                wait_drained();
+            end
+            slow[index] = transfer_first_output[measured[index]] - transfer_input_end[measured[index]];
+        end
+
+        worst = 0;
+        for (int index = 0; index < 3; index++) begin
+            per_iteration = (slow[index] - quick[index] + (10 - iterations[index]) - 1) / (10 - iterations[index]);
+            $display("rate %s: %0d cycles to output at ten iterations, %0d at %0d, %0d cycles an iteration",
+                rate_text(lib_rate[chosen[index]]), slow[index], quick[index], iterations[index], per_iteration);
+            if (per_iteration > ITERATION_LIMIT) begin
+                fail($sformatf("rate %s: %0d cycles an iteration is over %0d",
+                    rate_text(lib_rate[chosen[index]]), per_iteration, ITERATION_LIMIT));
+            end
+            if (per_iteration > worst) begin
+                worst = per_iteration;
+            end
+        end
+        $display("FIGURE iteration_cycles %0d", worst);
+
         interval = (transfer_done[sustained[7]] - transfer_done[sustained[3]] + 2) / 4;
         $display("FIGURE frame_interval_cycles %0d", interval);
         if (interval > INTERVAL_LIMIT) begin
@@ -1497,6 +1554,7 @@ module ldpc_tb;
         end
 
         check_counters("workload");
+        reg_check(REG_STATUS, 32'd0, 32'h10F, "STATUS when idle");
     endtask
 
     // MAIN SEQUENCE
@@ -1560,9 +1618,9 @@ module ldpc_tb;
             end
         end
         case (test_name)
-            "backpressure", "settings", "registers": watchdog_cycles = 150000;
-            "workload":                 watchdog_cycles = 200000;
-            default:                    watchdog_cycles = 100000;
+            "settings": watchdog_cycles = 60000;
+            "workload": watchdog_cycles = 80000;
+            default:    watchdog_cycles = 40000;
         endcase
 
         // All three resets held together, then released one by one.
