@@ -29,3 +29,10 @@ SIM_DEFINE_FLAG ?= +define+
 SIM_SEED_FLAG ?= --seed
 
 export THREADS SYNTH_DONT_USE SYNTH_ELAB SIM_RUN SIM_BATCH SIM_LINT SIM_TOP_FLAG SIM_DEFINE_FLAG SIM_SEED_FLAG
+
+# The four tools must be on PATH before any step runs.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
