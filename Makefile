@@ -1,6 +1,7 @@
 # Hemstitch-LDPC build and checks. Tool commands come from tools/tools.mk.
 
 PYTHON ?= python3
+.DEFAULT_GOAL := all
 BUILD  ?= build
 
 -include flow/flow.mk
