@@ -22,13 +22,13 @@ module ldpc_check_unit (
     logic [3:0] min1_q [12];
     logic [3:0] min2_q [12];
     logic [4:0] min_index_q [12];
-    logic       sign_q [12];
-    logic       parity_q [12];
+    logic [11:0] sign_q;
+    logic [11:0] parity_q;
     logic [3:0] next_min1 [12];
     logic [3:0] next_min2 [12];
     logic [4:0] next_min_index [12];
-    logic       next_sign [12];
-    logic       next_parity [12];
+    logic [11:0] next_sign;
+    logic [11:0] next_parity;
     logic [11:0] input_signs;
 
     // The count returns to 0 after every last input, so a group's first input
@@ -140,7 +140,7 @@ module ldpc_check_unit (
     logic [3:0] group_min1_q [12];
     logic [3:0] group_min2_q [12];
     logic [4:0] group_min_index_q [12];
-    logic       group_sign_q [12];
+    logic [11:0] group_sign_q;
     logic [1:0] group_offset_q;
     logic       sending_q;
     logic [4:0] send_index_q;

@@ -14,7 +14,7 @@ module ldpc_read_funnel #(
     // Only 15 lanes survive the coarse step, because the fine step moves by three at most.
     logic [WIDTH-1:0] lanes [24];
     logic [2:0]       coarse;
-    logic [WIDTH-1:0] coarse_lanes [15];
+    logic [14:0][WIDTH-1:0] coarse_lanes;
 
     assign coarse = select[4:2];
 
@@ -28,7 +28,7 @@ module ldpc_read_funnel #(
         end
     end
 
-    logic [WIDTH-1:0] coarse_lanes_q [15];
+    logic [14:0][WIDTH-1:0] coarse_lanes_q;
     logic [1:0]       fine_q;
 
     always_ff @(posedge clk) begin

@@ -68,14 +68,3 @@ reason = "chains are stitched after the first global placement; the RTL ties sca
 # over 10,000 cells, because they run on one core and take most of an hour.
 [decks]
 extra_rules = false
-
-# EQUIVALENCE
-# The random comparison of the RTL check found 122 registers differing, every
-# one of them behind a latch-based clock gate of the kit or fed from such
-# registers. We take the gates' latch state, which the comparison does not
-# pair by name, as the cause, but did not trace it further. The equivalence
-# run of CI (tools/equiv.sh) proves the placed netlist equal to the RTL with
-# these registers included.
-[[retimed]]
-registers = ["u_check.*", "u_variable.*", "u_decisions.*", "u_decision_funnel.*", "u_parity.*", "u_sequencer.u_write_walker.*", "u_sequencer.u_read_walker.*"]
-reason = "clock-gated storage and what it feeds differ in the random comparison only; the equivalence run proves them equal to the RTL"
