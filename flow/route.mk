@@ -76,12 +76,21 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(CORE_DIR)/final.gds flow/stream.py
 
 # SIGN-OFF
 # Each level is judged on the outputs of this flow's build folder. A whole
-# run takes most of the machine, so run one at a time.
+# run takes most of the machine, so run one at a time. The survivor proof of
+# the mutant check grows until memory runs out, which the check tolerates, but
+# it can take the RTL check's reader down with it. Every process is therefore
+# held to SIGNOFF_MEMORY_GB, and the proof stops there. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv instead of comparing them.
+SIGNOFF_MEMORY_GB ?= 32
+SIGNOFF_RECORD ?=
+signoff_run = ulimit -v $$(($(SIGNOFF_MEMORY_GB) * 1024 * 1024)) && \
+	signoff run signoff/$(1).toml -D flow=$(FLOW_BUILD) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1)
+
 signoff-core: $(CORE_DIR)/final.gds
-	signoff run signoff/ldpc_core.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/ldpc_core
+	$(call signoff_run,ldpc_core)
 
 signoff-top: $(TOP_DIR)/final.gds
-	signoff run signoff/ldpc_top.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/ldpc_top
+	$(call signoff_run,ldpc_top)
 
 # PICTURES
 route-pictures: runs/ldpc_core_route.png runs/ldpc_top_route.png
