@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading concrete cases through it.
-Each finding below has been fixed in the plan. The cover column names the test
-or run that shows the fix and whether it has been run.
+The plan was reviewed before design work by reading concrete cases through it
+(R1 to R13), and again once the RTL ran (S1, S2). Findings C1 to C4 came from
+the closure of both levels' layouts. Each finding below has been fixed in the
+plan. The cover column names the test or run that shows the fix and whether it
+has been run.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +129,46 @@ or run that shows the fix and whether it has been run.
      - Bench run ``backpressure``: a frame that never converges, then eleven
        one-iteration frames, so that cores hold a second frame behind an
        early result, with random ready.
+   * - C1
+     - The top's router found no antenna fault on ``u_core1/rst_n``, while
+       sign-off's check found a ratio of 382 against 200. The core's LEF gave
+       that input's gate area on Metal5, where the core's own wiring first
+       reaches the gate, so the router left the top's Metal4 wire out of the
+       ratio. Sign-off puts the gate at the pin.
+     - serious
+     - The core's abstract states every input's gate area on the pin's own
+       layer, and the top's router repairs the nets into the cores with
+       diodes before detailed routing.
+     - The router's check on the old layout with the new LEF finds both nets
+       that sign-off found; sign-off's ``antenna`` of the top passes (run
+       010).
+   * - C2
+     - The core's RTL check found 122 registers differing from the RTL, all in
+       the check unit and the decision funnel or fed from them. Synthesis
+       names element i of a one-bit unpacked array (``group_sign_q [12]``)
+       as bit i, while sign-off's RTL reader flattens the array with element
+       0 at the top bit, so equal names paired mirrored bits.
+     - minor
+     - The four such registers that are assigned whole are declared as
+       packed vectors, which both tools name alike. The ``[[retimed]]`` entry
+       that had hidden them is removed.
+     - Sign-off's ``rtl`` check of the core proves all 7,980 registers
+       (run 010).
+   * - C3
+     - In ``shift`` the top's reset exceptions reached every register behind
+       the synchronizers' test-mode bypass (1,568 endpoints), and the
+       ``clk`` to ``dmd_clk`` bound took in the input FIFO's write side (1,178
+       endpoints), while their comments named only the synchronizers.
+     - minor
+     - Reset and crossing exceptions end at the first stages and beat
+       registers they name, and the bypass paths have exceptions of their
+       own with their reason. Excepted endpoints fell from 5,706 to 3,364.
+     - ``make exception-report`` lists the endpoints under each exception
+       per mode, and fails on an exception it cannot attribute (run 010).
+   * - C4
+     - The frozen RTL filled 50.4% of the core's rows, since the outline came
+       from the first synthesis, and the floorplan check allowed 3 points.
+     - minor
+     - The outline is derived again from the frozen netlist at 52%
+       (1,870.08 x 1,186.92 um), and the check allows half a point.
+     - Floorplan check: 51.9%, and the old outline fails it.
