@@ -60,8 +60,9 @@ against itself.
    * - ``utilization``
      - core
      - cell area of the synthesized netlist, with the LEF sizes, over the row
-       area, 52% +- 3 points. The rows are the core area less the macros and
-       their halos.
+       area, 52% +- 0.5 points, which is what rounding the outline to whole
+       rows needs. The rows are the core area less the macros and their
+       halos.
    * - ``placed_area``
      - both
      - reported only. The same ratio after global placement, which includes

@@ -137,8 +137,8 @@ has been run.
        ratio. Sign-off puts the gate at the pin.
      - serious
      - The core's abstract states every input's gate area on the pin's own
-       layer, and the top's router repairs the nets into the cores with
-       diodes before detailed routing.
+       layer, and the top's router repairs the nets into the cores on
+       global routes, before detailed routing.
      - The router's check on the old layout with the new LEF finds both nets
        that sign-off found; sign-off's ``antenna`` of the top passes (run
        010).

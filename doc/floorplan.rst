@@ -320,11 +320,7 @@ the most crowded place of the top and is checked first at global routing.
 What was run
 ------------
 
-The flow was run through placement repair on both levels (runs/). The clock
-tree stage (``flow/clock.tcl``) has been run on the core only, as a trial, and
-the ECO stage (``flow/eco.tcl``) not at all: it needs the routed database,
-whose stages come next. The top was placed against a core abstract taken from
-the placed core with ideal clocks, so its slack across the core's ports is an
-estimate until the views are written from the routed core. Scan chains are
-not stitched yet, so the cores' ``scan_out`` views have no arcs, and the top
-flow allows ``scan_out[0]`` to ``[15]`` to stay unconstrained until then.
+Both levels were built with this floorplan from synthesis to GDS and signed
+off in one ``make signoff`` (run 010). The new core outline was judged at
+global route before it was routed in detail; the before-and-after table is in
+the run record.

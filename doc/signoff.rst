@@ -49,12 +49,24 @@ listed in ``signoff/pending``. The target fails if any step fails, and ends
    * - floorplan
      - ``ci-core-floorplan ci-top-floorplan SCAN_STITCHED=1``
      - floorplan and scan targets of both levels, chains included
+   * - exceptions
+     - ``exception-report``
+     - the endpoints under each timing exception of the top, per mode
    * - views
      - ``views``
      - the hand-off views, below
+   * - pictures
+     - ``route-pictures``
+     - the routed layout pictures of both levels, in ``runs/``
 
 The design is signed off when both ``signoff run`` steps end in
-``SIGNOFF PASS`` and every other step passes.
+``SIGNOFF PASS`` and every other step passes. Each ``signoff run`` process is
+held to ``SIGNOFF_MEMORY_GB`` (32), because the mutant check's survivor proof
+grows until memory runs out and could take another check's process down with
+it. The check tolerates a proof that stops, and its survivors then count as
+survivors. ``make signoff SIGNOFF_RECORD=--record`` writes the figures of the
+run to ``runs/signoff.csv``; a plain run compares its figures with that file
+(sign-off's ``record`` check, within 2%).
 
 Flat timing
 -----------
@@ -128,15 +140,16 @@ characterized from the routed core, each corner in a run of its own.
 What was run
 ------------
 
-``make signoff`` has not been run as a whole. Its steps were run one by one
-on the layouts of run 009. Flat timing was first run on the layouts of run
+``make signoff SIGNOFF_RECORD=--record`` ran as a whole from a clean checkout
+of commit ``4444c1c`` (run 010, 84 minutes), and every step passed with both
+levels at ``SIGNOFF PASS``. Flat timing was first run on the layouts of run
 008, where the slow corner failed by 0.162 ns on the core's path from the
 accumulator's ``entry_select_q[2]`` into ``parity[4]``, 38 cells deep, in all
 four cores. Sign-off timed the same path at 0.126 ns inside the core, because
 it reads the flow platform's copy of the cell Liberty (revision 0.1.3) while
 the flow and this script read the PDK's (revision 0.1.4), whose cells are
 slower. The accumulator now registers the backward step's sums before the v3
-decision and the parity, and on the frozen RTL (run 009) flat timing passes:
+decision and the parity, and flat timing passes:
 
 .. list-table::
    :header-rows: 1
@@ -145,14 +158,14 @@ decision and the parity, and on the frozen RTL (run 009) flat timing passes:
      - flat setup (ns)
      - flat hold (ns)
      - through core ports, setup / hold (ns)
-   * - slow
-     - 0.261
-     - 0.287
-     - 0.757 / 0.735
-   * - fast
-     - 2.461
-     - 0.087
-     - 2.930 / 0.223
+   * - slow, run 010
+     - 0.407
+     - 0.294
+     - 1.434 / 0.876
+   * - fast, run 010
+     - 2.726
+     - 0.084
+     - 3.095 / 0.257
 
 Each corner took 11 to 12 s with four threads, with no loaded driver left
 without parasitics and no unconstrained endpoint.
@@ -175,5 +188,4 @@ Each check was seen to fail once on a bad input:
    * - top sign-off folder without parasitics or timing
      - ``views`` lists five missing files and fails
 
-Not yet run: ``make signoff`` as a whole, ``views`` on the outputs of a whole
-sign-off run, and flat timing at the typical corner or in ``shift`` mode.
+Not run: flat timing at the typical corner or in ``shift`` mode.

@@ -205,19 +205,19 @@ Mutants
 -------
 
 Sign-off's mutant check left seven survivors at the partition and nine at the
-top. We injected each by hand into a copy of the RTL, with the change limited
-to the instance that sign-off named, and ran the ten runs in the simulator.
-Where no run saw a difference we also put the change into all four cores.
-The unchanged RTL passes every run.
+top in run 009. We injected each by hand into a copy of the RTL, with the
+change limited to the instance that sign-off named, and ran the ten runs in
+the simulator. Where no run saw a difference we also put the change into all
+four cores. The unchanged RTL passes every run.
 
-- Partition: sign-off's mutant check of the partition, run again with this
-  bench, caught 45 of the 50 mutants. The five survivors are 11, 18, 95, 103
-  and 107.
-- Top: sign-off's mutant check of the top was not run, because its proofs
-  need more memory than the machine has. Instead we ran the ten runs on the
-  mutated netlist that its last run left, one mutant at a time. The unmutated
-  netlist passes, every mutant caught before is still caught, 19 and 100 are
-  now caught, and 0, 18, 20, 92, 94, 99 and 104 survive.
+In run 010, with this bench, sign-off caught 45 of the partition's 50
+mutants (survivors 11, 18, 95, 103 and 107) and 43 of the top's 51, with one
+more proved equivalent (survivors 0, 17, 20, 92, 94, 99 and 104). Mutants 2,
+25, 19 and 100 are caught. The read funnel's declaration change moved four
+of the top's draws: the test-mode mutant numbered 18 below is now 17, the
+parity-count mutant 19 is now 18, and the new draws 19 (read funnel) and 30
+(rate table) are caught. The top's survivor proofs stopped at the run's
+memory limit, so sign-off proved none of them equivalent.
 
 .. list-table::
    :header-rows: 1

@@ -302,6 +302,28 @@ inside the cores are not in them.
      - 0
      - 848,432
      - 72.1% with macros
+   * - 010 core, outline at 52%
+     - 2026-12-21
+     - 4444c1c
+     - sign-off, whole run (``make signoff``)
+     - 0.296
+     - 0.000
+     - 0.114
+     - 0
+     - 0
+     - 846,396
+     - 73.4% with macros
+   * - 010 top
+     - 2026-12-21
+     - 4444c1c
+     - sign-off, whole run (``make signoff``)
+     - 1.314
+     - 0.000
+     - 0.047
+     - 0
+     - 0
+     - 179,090
+     - 7.7%
 
 Records
 -------
@@ -322,6 +344,9 @@ Records
   RTL and scan chains, with sign-off slack clean on both.
 - ``009-signoff-frozen-rtl.rst``: whole sign-off runs of both levels on the
   frozen RTL, and the four faults that they found and that were fixed.
+- ``010-closure.rst``: the outline at freeze, antenna at the core's pins,
+  the RTL check's register names, the top's exceptions, CI time, and both
+  levels to ``SIGNOFF PASS`` in one ``make signoff``.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst
