@@ -32,9 +32,9 @@ Outline and pins
        920 um: ``result_*``, ``status_*``, ``scan_out[3:0]``
 
 Signal pins of both levels are on Metal3 on the west and east edges and on
-Metal4 on the north and south edges, at least 20 um from the corners. The top places the four cores unrotated in a 2 x 2
-array with 40 um channels. Every wire between cores runs in a channel, since
-only TopMetal2 crosses a core.
+Metal4 on the north and south edges, at least 20 um from the corners. The top
+places the four cores unrotated in a 2 x 2 array with 40 um channels. Every
+wire between cores runs in a channel, since only TopMetal2 crosses a core.
 
 Power
 -----
