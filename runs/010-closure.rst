@@ -35,6 +35,9 @@ around 52% instead of three, and it fails on the old outline:
     FAIL  utilization        50.4% (30314 cells, 721556 um2 over 1431957 um2 of rows), target 52% +- 0.5
     PASS  utilization        51.9% (30314 cells, 721556 um2 over 1390415 um2 of rows), target 52% +- 0.5
 
+In run 010, on the RTL with the declaration change below, the check gave
+51.9% again (30,262 cells, 721,108 um2).
+
 The smaller core was judged at global route before it was routed in detail.
 Both builds ran the same scripts, the old outline at commit ``026a6a6`` and
 the new at ``06d2891``.
