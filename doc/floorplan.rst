@@ -100,6 +100,8 @@ the outline was derived again. The floorplan check allows half a point around
      - 1,390,415 um2
    * - frozen RTL, scan-ready netlist (30,314 cells)
      - 721,556 um2, 51.9% of the rows
+   * - frozen RTL with packed register arrays (30,262 cells, run 010)
+     - 721,108 um2, 51.9% of the rows
    * - first outline, same netlist
      - 50.4% of its 1,431,957 um2 of rows
 
