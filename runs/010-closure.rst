@@ -364,15 +364,32 @@ outside delay. The flow's timer gave the same layout +0.107 ns. Sign-off
 reads the flow platform's older cell Liberty and extracts its own
 parasitics, and the cause of the difference was not traced.
 
+A CI run on a clean checkout of ``298b8bc``, with an empty ``HOME`` and a
+whole sign-off running beside it, passed all 14 steps in 649 s, the bench
+step taking 647 s of it.
+
 What was not run
 ----------------
 
-- A second plain ``make signoff`` on the recorded figures, which would show
-  the ``record`` check passing for both levels, was started at commit
-  ``fe2785d`` and is described in the README with its outcome.
 - Flat timing at the typical corner and in ``shift`` mode.
 - Sign-off's survivor proofs at the top, which stop at the memory limit. Two
   of the top's survivors were proved equivalent by one-off checks outside
   the project (the test plan lists them).
 - An assertion that the resets stay inactive during shift, on which the
   reset bypass's hold cut rests.
+
+Release check (run 011)
+-----------------------
+
+A plain ``make signoff`` from a clean checkout of commit ``fe2785d``, which
+holds run 010's recorded figures, with ``build/`` a link to an empty folder,
+took 84 minutes and compared its figures with ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS ldpc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every project step passed, and both levels' figures were equal to run 010's
+in every digit (core setup +0.29617 ns and 45.957 mW, top setup +1.314 ns,
+hold +0.046596 ns and 192.36 mW).

@@ -346,7 +346,8 @@ Records
   frozen RTL, and the four faults that they found and that were fixed.
 - ``010-closure.rst``: the outline at freeze, antenna at the core's pins,
   the RTL check's register names, the top's exceptions, CI time, and both
-  levels to ``SIGNOFF PASS`` in one ``make signoff``.
+  levels to ``SIGNOFF PASS`` in one ``make signoff``, and its release check
+  (run 011), which reproduced every figure.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

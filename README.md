@@ -5,56 +5,64 @@ rates 1/2, 2/3 and 4/5, built for IHP SG13G2 at 118 MHz. The top level,
 `ldpc_top`, takes 4-bit soft symbols on an AXI4-Stream input, decodes them in
 four copies of a hardened partition, `ldpc_core`, and returns decoded frames
 in order on an AXI4-Stream output, with an AXI4-Lite register file. Each core
-runs a turbo-style offset min-sum schedule over 12 message lanes and keeps its
-edge messages and channel values in five two-port 512x32 SRAMs, 20 in all.
+runs a turbo-style offset min-sum schedule over 12 message lanes and keeps
+its edge messages and channel values in five two-port 512x32 SRAMs, 20 in
+all.
 
 ![Routed top level](runs/ldpc_top_route.png)
 
-## Status
+## Release 1.0
 
-Both levels have been through the full sign-off on the RTL frozen at commit
-`d1fe262`. `ldpc_core` is signed off (SIGNOFF PASS). `ldpc_top` is not:
-`signoff/pending` lists what is open. The figures below come from the layouts built and signed off at commit
-`026a6a6` (runs/009).
+Both levels are signed off. One `make signoff` from a clean checkout of
+commit `4444c1c`, with an empty build folder, rebuilt both levels to GDS and
+gave `SIGNOFF PASS` for `ldpc_core` (29 checks) and `ldpc_top` (30 checks),
+and every project check passed: scan shift through all 22 chains, the
+four-state reset simulations, flat timing at both corners, the bank-map and
+floorplan checks, the exception report and the hand-off views (run 010,
+`runs/010-closure.rst`). `signoff/pending` is empty.
 
-- Closed: specification and interface, bit-exact reference model and vectors,
-  full-size RTL of both levels, self-checking testbench (10 runs), constraints
-  for `func` and `shift`, scan with stitched and balanced chains, the flow to
-  GDS with the partition's views, the bank map check, flat timing across the
-  hierarchy, and CI.
-- Open: the top's antenna check (two nets into the cores, see
-  `signoff/pending`), and the points listed under "Known weaknesses". The
-  top's `equiv` and `rtl` checks passed in runs of their own after a
-  configuration fix; the whole top run was not repeated.
+The RTL is frozen at commit `f7daa2a`. It differs from the first freeze
+(`d1fe262`) only in the declarations of four register arrays of the check
+unit and the read funnel, which are now packed so that synthesis and the
+sign-off RTL check name their bits alike (review finding C2).
 
-RTL freeze: the RTL is frozen at commit `d1fe262`. The die outline at freeze is
-4,195.20 x 2,797.20 um (3:2), derived in `doc/floorplan.rst`.
-
+- Signed off: both layouts at the outline derived at freeze (core
+  1,870.08 x 1,186.92 um at 51.9% starting utilization, top
+  4,161.12 x 2,774.52 um), with the die-area goals met; the hand-off views
+  (`make views`, listed in `doc/integration.rst`); the bank map and the
+  sustained run (1,342, 1,187 and 1,094 cycles an iteration at rates 1/2,
+  2/3 and 4/5, bench `workload`).
+- Release check: a plain `make signoff` from a clean checkout of commit `fe2785d`, which holds run 010's recorded figures, with an empty build folder, gave `SIGNOFF PASS` for both levels with sign-off's `record` check passing (every main figure within 2% of `runs/signoff.csv`), and every project step passed. Both levels' figures came out equal in every digit (run 011, 84 minutes). The release commit is `fe2785d`; later commits change only documents.
+- Open: the points under "Known weaknesses".
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 118 MHz, slack >= 0 | +0.272 ns core, +0.621 ns top | runs/009 |
-| hold at the fast and slow corners | slack >= 0 | +0.117 ns core, +0.127 ns top | runs/009 |
-| `axil_clk` 59 MHz, `dmd_clk` 72 MHz, shift at 25 MHz | met | met in sign-off's `slack` check | runs/009 |
-| rate-1/2 iteration | <= 1,400 cycles | 1,342 (2/3: 1,187; 4/5: 1,094) | bench `workload`, runs/009 |
-| frame interval, rate 1/2, ten iterations, four cores | <= 3,500 cycles | 3,390 | bench `workload`, runs/009 |
-| static IR drop per level | <= 1.5% | 0.067% core, 0.10% top | runs/009 |
-| partition starting utilization | 52% | 50.4% (scan-ready netlist) | `make ci-core-floorplan` |
-| top outline | 3:2 | 4,195.20 x 2,797.20 um, 1.4998 | `make ci-top-floorplan` |
-| channels between partitions | <= 40 um | 40 um | `make ci-top-floorplan` |
-| keep-out, 300 um south-west | nothing below TopMetal1 | clean | `make ci-top-floorplan` |
-| cells | about 18,000 a core, 11,000 top | 30,314 a core, 7,602 top | runs/009 |
-| DRC, LVS | clean | clean at both levels | runs/009 |
-| flat timing across the hierarchy, kit's current Liberty | slack >= 0 | +0.261 ns setup (slow), +0.087 ns hold (fast) | `make flat-timing`, runs/009 |
-| mutants caught | 85% all, 70% control | core 86.7% and 85.0%, top 86.7% and 75% | runs/009 |
-| line and branch coverage | 90% | core 99.8% and 99.0%, top passes | runs/009 |
+Figures come from run 010 (`runs/010-closure.rst`), one `make signoff` from a
+clean checkout of commit `4444c1c`.
 
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup at the slow corner with 5% OCV | 118 MHz, slack >= 0 | +0.296 ns core, +1.314 ns top | run 010 |
+| hold at every corner | slack >= 0 | +0.114 ns core, +0.047 ns top | run 010 |
+| `axil_clk` 59 MHz, `dmd_clk` 72 MHz, shift at 25 MHz | met | met in sign-off's `slack` check | run 010 |
+| iteration, every rate | <= 1,400 cycles | 1,342 at 1/2, 1,187 at 2/3, 1,094 at 4/5 | bench `workload`, run 010 |
+| frame interval, rate 1/2, ten iterations, four cores | <= 3,500 cycles | 3,390 | bench `workload`, run 010 |
+| static IR drop per level | <= 1.5% | 0.067% core, 0.088% top (estimate) | run 010 |
+| partition starting utilization | 52% | 51.9% (scan-ready netlist) | floorplan check, run 010 |
+| die area at freeze | core <= 2,220,000 um2, top <= 11,560,000 um2 | 2,219,635 um2, 11,545,111 um2 | sign-off `goals`, run 010 |
+| top outline | 3:2 | 4,161.12 x 2,774.52 um, 1.4998 | floorplan check, run 010 |
+| channels between partitions | <= 40 um | 40 um | floorplan check, run 010 |
+| keep-out, 300 um south-west | nothing below TopMetal1 | clean | floorplan check, run 010 |
+| cells | about 18,000 a core, 11,000 top | 30,262 a core, 7,525 top | run 010 |
+| DRC, LVS, antenna | clean | clean at both levels | run 010 |
+| flat timing across the hierarchy, kit's current Liberty | slack >= 0 | +0.407 ns setup (slow), +0.084 ns hold (fast) | `make flat-timing`, run 010 |
+| mutants caught | 85% all, 70% control | core 93.3% and 85%, top 90% and 80% | run 010 |
+| line and branch coverage | 90% | core 99.8% and 99.0%, top 99.7% and 98.8% | run 010 |
+| power on the workload, typical corner | reported | 45.96 mW a core, 192.4 mW top with cores (estimate) | run 010 |
 
 ## Known weaknesses
 
-- A core is 30,314 cells against the requirements' estimate of 18,000; the
+- A core is 30,262 cells against the requirements' estimate of 18,000; the
   plan is corrected in `doc/specification.rst`. LANES stays 12, since the
   iteration bound needs it.
 - After `rst_n` falls, up to two soft-symbol beats can still be accepted while
@@ -63,49 +71,73 @@ RTL freeze: the RTL is frozen at commit `d1fe262`. The die outline at freeze is
   behind it is in reset is therefore met only from the second `dmd_clk` edge.
 - Sign-off times with the flow platform's copy of the cell Liberty, which is
   older than the kit's. Flat timing, the project's own check, uses the kit's
-  current Liberty and passes.
+  current Liberty and passes. The top's smallest hold margin in sign-off is
+  +0.047 ns, on a scan input into its chain's first flop in `func`.
+- The top's timing across the core ports, its power and its IR drop rest on
+  the core's Liberty views, so they are estimates (`doc/integration.rst`).
 - The core's decks ran without the kit's extra rules, as a release run does
   for blocks of over 10,000 cells. The top has fewer cells of its own, so its
-  DRC ran them too, on one core, in over an hour.
-- The RTL check of the core lists the clock-gated storage under `[[retimed]]`:
-  the random comparison differed there, the cause was not traced, and the
-  project's equivalence run proves those registers.
-- The read-to-write assertions (review finding R9) exempt the accumulator's
-  accesses, and the core regression does not check when the row-1 parity
-  arrives, only the frame-level result.
+  DRC runs them, on one core, in about an hour.
+- The accumulator's read checker covers the edge memory only, not the
+  decision store; the row-1 parity timing is checked in the core regression,
+  not in the top-level bench.
+- Twelve surviving mutants have no test (`doc/testbench.rst`). Three differ
+  only in test mode, which the functional bench holds low; the scan
+  simulation checks the SRAMs stay off in shift but is not part of the mutant
+  check. Sign-off's survivor proofs at the top stop at the memory limit
+  (32 GB in `make signoff`, 24 GB in CI), so none is proved there; two were
+  proved equivalent by one-off checks outside the project.
+- The hold cut on the reset bypass in `shift` rests on the tester holding the
+  resets inactive while the chains shift, which the scan testbench does but
+  does not assert. The beat registers' crossing bound is covered only
+  structurally, by sign-off's `crossings`.
+- The smaller core outline is tighter west of the load pins (global routing
+  up to 124% of what the detailed router can fill in one build, with no edge
+  short of real tracks); detailed routing is clean.
 - The AR4JA permutation figures were typed in from one public transcription
   of the Blue Book's tables; no second source for M = 128 to 512 was found.
-- The bench's runs take about 44 s of CPU together, over the 40 s aim.
-- The mutant proofs at the top need more memory than the machine has and were
-  not run; the survivors count as survivors.
+- The bench's ten runs take 31 to 35 s of CPU on a quiet machine and about
+  40 s under heavy load, against the 40 s aim.
+- One-bit register arrays that the RTL writes one element at a time still
+  pair correctly in the RTL check; one assigned as a whole would break the
+  check's naming again.
+- The lint waiver for the edge bank's spare read bits is given by line
+  numbers, since the simulator's lint ignores waivers by name.
 
 ## Using the repository
 
-The test command is `bash .ci/run`. It runs the model's checks, the unit and
-core regressions, the top-level testbench and mutants through the sign-off
-command, the core through global placement with its floorplan, scan and
-equivalence checks, early sign-off of both levels and the reset simulations,
-in about 25 minutes, most of it in the mutant runs.
+The test command is `bash .ci/run`. It runs the model's checks, the unit tests
+and core regression, the top-level testbench with coverage and mutants
+through the sign-off command, the core through global placement with its
+floorplan, scan and equivalence checks, early sign-off of both levels and the
+reset simulations, in about 10 minutes on 15 cores. The bench step runs
+beside the others.
 
 | command | what it does |
 |---|---|
 | `make model-test vectors-check bank-map cycles` | reference model self-test, vectors, bank-map check, cycle count |
+| `make bank-map-corrupt` | the bank-map check on three corrupted maps, each of which must fail |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make units core-regress` | unit testbenches and the core against every vector case |
 | `make bench` | the top-level testbench through the sign-off command |
 | `make gds-core abstract-core gds-top` | both levels from RTL to GDS, with the core's views |
-| `make signoff` | rebuilds every level and runs the full sign-off and the project's own checks |
+| `make signoff` | rebuilds both levels from empty folders and runs the full sign-off of each and the project's own checks |
+| `make exception-report` | the endpoints under each timing exception of the top, per mode |
 | `make views` | collects the hand-off views into `build/views/` |
 
 `build/` is a scratch folder and may be a link to a larger disk.
+`make signoff SIGNOFF_RECORD=--record` writes the run's figures to
+`runs/signoff.csv`, which a plain `make signoff` then compares against.
 
 ## Tools
 
 The project needs the `signoff` command, which is the sign-off: only its
 `SIGNOFF PASS` signs a level off. It also needs the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD, Yosys, Verilator, KLayout and Python 3 with numpy. The
-synthesis, place-and-route, simulation and equivalence tools, their versions
-and which step each runs are in `tools/README.rst`.
+`$PDK_ROOT` and Python 3 with numpy. Synthesis, place and route, simulation
+and equivalence run on four installed tools, whose versions and steps are in
+`tools/README.rst`. Of the open tools, `make signoff` runs OpenROAD for the
+layout pictures and KLayout's Python module for the GDS merge. Yosys and
+Verilator are not run by the project; the sign-off command brings its own.
 
 ## Documents
 
@@ -118,7 +150,7 @@ and which step each runs are in `tools/README.rst`.
 - `doc/floorplan.rst`, `doc/scan.rst`, `doc/checks.rst`, `doc/signoff.rst`:
   implementation notes
 - `doc/design_review.rst`: review findings and their cover
-- `doc/testbench.rst`: the test plan
-- `doc/integration.rst`: notes for chip integration
+- `doc/testbench.rst`: the test plan, run times and the surviving mutants
+- `doc/integration.rst`: notes for chip integration and the hand-off views
 - `runs/`: the run table and run records
 - `signoff/pending`: what is not met yet
