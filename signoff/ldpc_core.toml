@@ -9,6 +9,24 @@ synth = "$flow/ldpc_core/synth/ldpc_core.v"
 def = "$flow/ldpc_core/final.def"
 gds = "$flow/ldpc_core/final.gds"
 
+# CORNERS
+# Every corner times the kit's current cell Liberty, the one that synthesis,
+# the flow and flat timing read, in place of the flow platform's older copy.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldpc_core.sdc"]
