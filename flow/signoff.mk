@@ -15,15 +15,21 @@ FLAT_SDC ?= constraints/ldpc_top.sdc
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics as sign-off wrote them, one
-# corner a run. Every corner runs, and the target fails after the last.
+# mode and corner a run. Every run goes ahead, and the target fails after the
+# last.
+FLAT_MODES ?= func shift
+
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
 	status=0; \
-	for corner in slow fast; do \
-	    CORNER=$$corner CORE_OUT=$(CORE_OUT) TOP_OUT=$(TOP_OUT) SDC=$(FLAT_SDC) REPORT_DIR=$(FLAT_BUILD)/$$corner \
-	    timeout $(FLAT_LIMIT) $(PNR_RUN) -log $(FLAT_BUILD)/$$corner.log scripts/flat_timing.tcl \
-	        > $(FLAT_BUILD)/$$corner.out 2>&1 || status=1; \
-	    grep -h '^flat timing\|^Error' $(FLAT_BUILD)/$$corner.out || { echo "flat timing $$corner: no result"; status=1; }; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in slow fast; do \
+	        MODE=$$mode CORNER=$$corner CORE_OUT=$(CORE_OUT) TOP_OUT=$(TOP_OUT) SDC=$(FLAT_SDC) \
+	        REPORT_DIR=$(FLAT_BUILD)/$$mode/$$corner \
+	        timeout $(FLAT_LIMIT) $(PNR_RUN) -log $(FLAT_BUILD)/$$mode-$$corner.log scripts/flat_timing.tcl \
+	            > $(FLAT_BUILD)/$$mode-$$corner.out 2>&1 || status=1; \
+	        grep -h '^flat timing\|^Error' $(FLAT_BUILD)/$$mode-$$corner.out || { echo "flat timing $$mode $$corner: no result"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 

@@ -1,4 +1,5 @@
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set core_out $::env(CORE_OUT)
 set top_out $::env(TOP_OUT)
 set report_dir $::env(REPORT_DIR)
@@ -64,7 +65,7 @@ read_parasitics
 # measure on the propagated tree. The timer keeps the net models that it built
 # for that measurement, so the parasitics are read again to take in the port
 # loads that the constraints set.
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
@@ -111,7 +112,7 @@ set faults 0
 
 set setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts "flat timing $corner: setup slack $setup ns, hold slack $hold ns"
+puts "flat timing $mode $corner: setup slack $setup ns, hold slack $hold ns"
 if {$setup < 0 || $hold < 0} {
     incr faults
 }
@@ -123,7 +124,7 @@ if {[regexp -all {Found \d+} $annotation] != 2} {
     error "cannot read the parasitic annotation report"
 }
 set unannotated [listed_faults $annotation {^Found \d+ (partially )?unannotated}]
-puts "flat timing $corner: [llength $unannotated] loaded drivers without parasitics"
+puts "flat timing $mode $corner: [llength $unannotated] loaded drivers without parasitics"
 incr faults [llength $unannotated]
 
 utl::teeStringBegin
@@ -131,7 +132,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set setup_check [utl::teeStringEnd]
 set unconstrained [listed_faults $setup_check {^Warning: .*unconstrained endpoints}]
 set other [regexp -all -line {^Warning: (?!.*unconstrained endpoints)} $setup_check]
-puts "flat timing $corner: [llength $unconstrained] unconstrained endpoints, $other other setup warnings"
+puts "flat timing $mode $corner: [llength $unconstrained] unconstrained endpoints, $other other setup warnings"
 incr faults [expr {[llength $unconstrained] + $other}]
 
 # REPORTS
@@ -155,7 +156,7 @@ foreach side {max min} {
     set slacks [lmap end [find_timing_paths -path_delay $side -through $boundary] { $end slack }]
     lappend boundary_slack [format %.3f [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]]
 }
-puts "flat timing $corner: through the core ports, setup slack [lindex $boundary_slack 0] ns, hold slack [lindex $boundary_slack 1] ns"
+puts "flat timing $mode $corner: through the core ports, setup slack [lindex $boundary_slack 0] ns, hold slack [lindex $boundary_slack 1] ns"
 
 set file [open $report_dir/checks.rpt w]
 puts $file $annotation
@@ -175,6 +176,6 @@ puts $file "seconds $seconds"
 close $file
 
 if {$faults} {
-    error "flat timing at $corner fails, see $report_dir"
+    error "flat timing in $mode at $corner fails, see $report_dir"
 }
-puts "flat timing $corner: passes in $seconds s"
+puts "flat timing $mode $corner: passes in $seconds s"
