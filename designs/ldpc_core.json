@@ -41,6 +41,7 @@
       "rtl/ldpc_frame_assembler.sv",
       "rtl/ldpc_dispatcher.sv",
       "rtl/ldpc_output_arbiter.sv",
+      "rtl/ldpc_tie_cell.sv",
       "rtl/ldpc_register_file.sv",
       "rtl/ldpc_event_counters.sv",
       "rtl/ldpc_top.sv",

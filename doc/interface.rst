@@ -269,8 +269,17 @@ Registers
      - WO
      - 0
      - writing bit 0 as 1 clears the three counters; reads 0
+   * - 0x2C
+     - ``REVISION``
+     - RO
+     - 0x0101
+     - bits 15 to 8 major release number, bits 7 to 0 minor release number
 
 ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is 1.
+
+``REVISION`` holds the release number. It was added in release 1.1, which
+reads 0x0101. Bits 31 to 16 read 0, and writes are ignored, as at the other
+read-only registers.
 
 The events are taken in ``clk``. Frame done is the acceptance of a frame's
 last output beat, and parity failure is the same beat of a frame whose parity

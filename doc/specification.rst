@@ -235,6 +235,13 @@ held per channel half, so a register write or a register-file reset acts from
 the next dispatched frame. Events raised in ``clk`` are counted in ``clk``,
 because a one-cycle pulse can fall between two ``axil_clk`` edges.
 
+Release 1.1 adds ``REVISION`` at 0x2C, which reads the release number as a
+major and a minor byte (0x0101). Each of its 16 bits comes from a tie cell of
+its own, kept through synthesis, with a spare tie cell of the other value
+placed beside it near the register file's read path. A later release can
+then change the number with a metal-only change that moves one connection
+for each bit that flips.
+
 Clocks, resets and modes
 ------------------------
 

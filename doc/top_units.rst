@@ -212,6 +212,24 @@ zeroes the request fields at the same edge, so that strobe clears nothing.
 ``irq`` is a register in ``axil_clk`` that samples ``IRQ_STATUS AND
 IRQ_ENABLE``.
 
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+``REVISION`` (release 1.1) has no register. Each of its bits 15 to 0 is the
+output of a separate tie cell, ``ldpc_tie_cell``, which wraps the kit's
+``sg13g2_tiehi`` or ``sg13g2_tielo`` according to the bit's value. The
+instance of bit i is ``u_register_file.g_revision_bit[i].u_tie``, and the
+two numbers are set in one place, ``REVISION_MAJOR`` and ``REVISION_MINOR``
+in ``ldpc_register_file``.
+
+- Synthesis keeps all 16 cells under their names, and each drives one input,
+  a gate of the read multiplexer in front of ``s_axil_rdata``. In the
+  synthesized netlist they are
+  ``u_register_file.g_revision_bit[i].u_tie.g_tie.u_cell``.
+- The layout places a spare tie cell of the other value beside each one. A
+  metal-only change flips bit i by moving that one input from its tie cell
+  to the spare.
+
 Resets
 ------
 
@@ -339,7 +357,9 @@ at random.
 counters behind it. It reads every register after reset, writes each
 writable field with the address first, the data first and both together,
 checks that read-only and undefined addresses ignore writes, and reads and
-writes one address in the same cycle. Events are pulsed on back-to-back
-``clk`` cycles and at 0 to 9 ``clk`` cycles around each ``IRQ_STATUS`` and
-``COUNT_CLEAR`` write, on both phases, including the cycle of the clear.
-Resets of ``axil_clk`` and ``clk`` close the run.
+writes one address in the same cycle. ``REVISION`` must read 0x0101 after
+reset, after writes of all ones and all zeros, and after the register reset.
+Events are pulsed on back-to-back ``clk`` cycles and at 0 to 9 ``clk``
+cycles around each ``IRQ_STATUS`` and ``COUNT_CLEAR`` write, on both phases,
+including the cycle of the clear. Resets of ``axil_clk`` and ``clk`` close the
+run.

@@ -1,3 +1,5 @@
+import pathlib
+import re
 import sys
 import traceback
 
@@ -8,6 +10,7 @@ from model.bank_map import boundary_addresses, boundary_regions, edge_addresses
 from model.channel import quantize, random_frame
 from model.code import INFO_BITS, RATE_NAMES, get_code
 from model.decoder import Settings, decode, min_pair, sat5
+from model.registers import READ_ONLY, REVISION_ADDRESS, REVISION_MAJOR, REVISION_MINOR
 
 EXPECTED = {
     "1/2": dict(blocks=15, edges=7680, sent=2048, words=616),
@@ -98,8 +101,17 @@ def test_cycles():
         assert cycles.count(rate, 1) == cycles.count(rate, 2), rate
 
 
+def test_registers():
+    # Release 1.1
+    assert READ_ONLY == {0x00: 0x4C445043, 0x2C: 0x0101}
+    assert READ_ONLY[REVISION_ADDRESS] >> 16 == 0
+    rtl = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "ldpc_register_file.sv"
+    numbers = dict(re.findall(r"REVISION_(MAJOR|MINOR) = 8'd(\d+);", rtl.read_text()))
+    assert numbers == {"MAJOR": str(REVISION_MAJOR), "MINOR": str(REVISION_MINOR)}, numbers
+
+
 TESTS = [test_counts, test_syndrome, test_arithmetic, test_noise_free,
-         test_bank_map, test_cycles]
+         test_bank_map, test_cycles, test_registers]
 
 
 def main():

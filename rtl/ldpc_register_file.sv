@@ -58,8 +58,14 @@ module ldpc_register_file (
   localparam logic [5:0] ADDRESS_PARITY_FAILS = 6'h08;
   localparam logic [5:0] ADDRESS_STATUS = 6'h09;
   localparam logic [5:0] ADDRESS_COUNT_CLEAR = 6'h0A;
+  localparam logic [5:0] ADDRESS_REVISION = 6'h0B;
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
+
+  // Release 1.1
+  localparam logic [7:0] REVISION_MAJOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd1;
+  localparam logic [15:0] REVISION_VALUE = {REVISION_MAJOR, REVISION_MINOR};
 
   logic        write_address_held;
   logic [5:0]  write_address;
@@ -71,6 +77,7 @@ module ldpc_register_file (
 
   logic [4:0]  max_iter_field;
   logic [2:0]  irq_enable;
+  logic [15:0] revision;
 
   // WRITE CHANNELS
   // Address and data are held separately, so either may come first. The write
@@ -161,6 +168,17 @@ module ldpc_register_file (
 
   assign max_iter = (max_iter_field == 5'd0) ? 5'd1 : max_iter_field;
 
+  // REVISION
+  // Every bit has a tie cell of its own, so that a metal-only change can flip
+  // one bit by moving its single connection to a spare tie cell.
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_revision_bit
+    ldpc_tie_cell #(
+      .VALUE(REVISION_VALUE[bit_index])
+    ) u_tie (
+      .level(revision[bit_index])
+    );
+  end
+
   // READ CHANNEL
   always_comb begin
     case (s_axil_araddr[7:2])
@@ -174,6 +192,7 @@ module ldpc_register_file (
       ADDRESS_FRAMES_DROPPED: read_value = frames_dropped;
       ADDRESS_PARITY_FAILS:   read_value = parity_fails;
       ADDRESS_STATUS:         read_value = {23'd0, frame_open, 4'd0, core_busy};
+      ADDRESS_REVISION:       read_value = {16'd0, revision};
       default:                read_value = '0;
     endcase
   end

@@ -15,6 +15,9 @@ module top_register_file_tb;
   localparam logic [7:0] ADDRESS_PARITY_FAILS = 8'h20;
   localparam logic [7:0] ADDRESS_STATUS = 8'h24;
   localparam logic [7:0] ADDRESS_COUNT_CLEAR = 8'h28;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h2C;
+
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;  // release 1.1
 
   // CLOCKS, WITH ALIGNED RISING EDGES
   logic clk = 1'b1;
@@ -285,7 +288,8 @@ module top_register_file_tb;
     check_register("PARITY_FAILS", ADDRESS_PARITY_FAILS, 32'd0);
     check_register("STATUS", ADDRESS_STATUS, 32'd0);
     check_register("COUNT_CLEAR", ADDRESS_COUNT_CLEAR, 32'd0);
-    for (int address = 44; address < 256; address += 4) begin
+    check_register("REVISION", ADDRESS_REVISION, REVISION_VALUE);
+    for (int address = 48; address < 256; address += 4) begin
       check_register("undefined", 8'(address), 32'd0);
     end
     check_register("ID at an unaligned address", 8'h03, 32'h4C44_5043);
@@ -319,8 +323,12 @@ module top_register_file_tb;
     write_register(ADDRESS_ID, 32'h0);
     write_register(ADDRESS_FRAMES_DONE, 32'h55);
     write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDRESS_REVISION, 32'hFFFF_FFFF);
     write_register(8'h80, 32'hFFFF_FFFF);
     check_register("ID", ADDRESS_ID, 32'h4C44_5043);
+    check_register("REVISION after writing ones", ADDRESS_REVISION, REVISION_VALUE);
+    write_register(ADDRESS_REVISION, 32'h0);
+    check_register("REVISION after writing zeros", ADDRESS_REVISION, REVISION_VALUE);
     check_register("FRAMES_DONE", ADDRESS_FRAMES_DONE, 32'd0);
     check_register("CTRL", ADDRESS_CTRL, 32'h1);
     check_register("MAX_ITER", ADDRESS_MAX_ITER, 32'h7);
@@ -446,6 +454,7 @@ module top_register_file_tb;
     check_register("IRQ_ENABLE after the register reset", ADDRESS_IRQ_ENABLE, 32'd0);
     check_register("IRQ_STATUS after the register reset", ADDRESS_IRQ_STATUS, 32'h7);
     check_register("FRAMES_DONE after the register reset", ADDRESS_FRAMES_DONE, previous);
+    check_register("REVISION after the register reset", ADDRESS_REVISION, REVISION_VALUE);
     expect_equal("irq after the register reset", 32'(irq), 32'd0);
 
     // a clk reset clears them and keeps the registers
