@@ -35,6 +35,8 @@ Structure
 - Once ``rst_n`` and ``dmd_rst_n`` are both high again and ``CTRL.enable`` is
   1, ``s_axis_tready`` must rise within 20 ``dmd_clk`` cycles, with one edge of
   slack. Each run prints the longest wait that it saw.
+- The expected ``ID`` and ``REVISION`` values are constants at the top of
+  the bench, so a new release changes ``REVISION_VALUE`` alone.
 - A watchdog ends each run, and a run that ends with beats or frames
   outstanding fails. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -93,14 +95,16 @@ reset values.
        and data first), i1o1e0 (a ``MAX_ITER`` of 0 written without strobes)
        and i3o2e0. During the fifth frame an AXI4-Lite reset comes with a
        write address in flight, and a read offered as it ends returns the
-       reset value of ``MAX_ITER``. The fifth frame keeps its settings, the
+       reset value of ``MAX_ITER``. Every reset value, ``REVISION``
+       included, is read next. The fifth frame keeps its settings, the
        sixth decodes with the reset values, and the counters and
        ``IRQ_STATUS`` are kept.
      - R7, settings rules, reset table (``axil_rst_n``)
    * - ``registers``
-     - Reset values, undefined and read-only addresses, both write orders,
-       ignored strobes and address bits, and a read and a write offered
-       together. ``CTRL.enable`` cleared in a frame holds the input for 300
+     - Reset values, ``REVISION`` (0x0000_0101, unchanged after writes of
+       all ones and of zero), undefined and read-only addresses, both write
+       orders, ignored strobes and address bits, and a read and a write
+       offered together. ``CTRL.enable`` cleared in a frame holds the input for 300
        ``dmd_clk`` cycles with ``STATUS`` showing the open frame. Two frames
        end on each phase of ``clk``, one of each pair stopped after one
        iteration with bad parity and the other a ``checkpair`` frame. Two
@@ -115,8 +119,8 @@ reset values.
      - ``rst_n`` while one frame is being sent out and the next is half taken
        in. Both are lost. The counters and ``IRQ_STATUS`` read 0 afterwards,
        and ``IRQ_ENABLE`` keeps its value. A frame is offered and
-       ``m_axis_tready`` is high as the reset ends, and the next two frames
-       decode. Frames run at i1o1e0, since only the traffic around the reset
+       ``m_axis_tready`` is high as the reset ends, the first register read
+       after it is ``REVISION``, and the next two frames decode. Frames run at i1o1e0, since only the traffic around the reset
        matters.
      - reset table, ``rst_n``
    * - ``reset_dmd``
@@ -169,8 +173,14 @@ neither converges.
 Run time
 --------
 
-Sign-off's build took 31 s to 35 s of CPU for the ten runs together, and 40 s while the machine carried a load of 16 on its 15 cores. The
-cycle counts below do not depend on the load.
+Sign-off's bench check reports the simulation CPU of the ten runs together
+(``rtl_simulation_s``). With the ``REVISION`` checks it measured 30.5 s and
+33.5 s at machine loads of about 8 and 11, against 35.7 s for the bench before
+them at a load of about 10. Rerun one after the other on the same machine, the
+two builds took 24.5 s to 30.8 s and 27.0 s to 28.9 s, so the load moves the
+figure by far more than the 32 cycles that the new accesses add. Earlier
+builds took 40 s at a load of 16 on the 15 cores. The cycle counts below do
+not depend on the load.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +200,7 @@ cycle counts below do not depend on the load.
    * - ``settings``
      - 28,821
    * - ``registers``
-     - 7,955
+     - 7,987
    * - ``reset_clk``
      - 4,609
    * - ``reset_dmd``
@@ -204,25 +214,34 @@ The watchdog ends a run at 40,000 ``clk`` cycles, ``settings`` at 60,000 and
 Mutants
 -------
 
-Sign-off's mutant check left seven survivors at the partition and nine at the
-top in run 009. We injected each by hand into a copy of the RTL, with the
-change limited to the instance that sign-off named, and ran the ten runs in
-the simulator. Where no run saw a difference we also put the change into all
-four cores. The unchanged RTL passes every run.
+Sign-off's mutant check left five survivors at the partition and seven at the
+top in run 010. The partition caught 45 of its 50 mutants, and the top 43 of
+its 51 with one more proved equivalent. The top's survivor proofs stopped at
+the run's memory limit, so sign-off proved none of them equivalent. On the
+release 1.1 RTL the partition's mutant check drew the same mutants and left
+the same five survivors, with 28 of 30 caught over all modules and 17 of 20
+in control logic.
 
-In run 010, with this bench, sign-off caught 45 of the partition's 50
-mutants (survivors 11, 18, 95, 103 and 107) and 43 of the top's 51, with one
-more proved equivalent (survivors 0, 17, 20, 92, 94, 99 and 104). Mutants 2,
-25, 19 and 100 are caught. The read funnel's declaration change moved four
-of the top's draws: the test-mode mutant numbered 18 below is now 17, the
-parity-count mutant 19 is now 18, and the new draws 19 (read funnel) and 30
-(rate table) are caught. The top's survivor proofs stopped at the run's
-memory limit, so sign-off proved none of them equivalent.
+A mutant's number comes from the draw and moves when the RTL changes, so the
+table names each mutant by its change and gives its number in run 010. We
+injected each change by hand into a copy of the RTL, in every instance of its
+module, and ran the ten runs in the simulator. The unchanged RTL passes every
+run.
+
+For release 1.1 we looked again for a test at the ports for every survivor and
+found none. Three act only in test mode, for which the interface note gives no
+result at the ports. With any one of the other nine injected, every run's log,
+figures and cycle counts included, is the same as with the unchanged RTL. The
+table gives the reason for each. Only top 20 can change anything at the ports,
+by a cycle that the interface note allows. Several reasons rest on the
+schedule of an iteration, which depends on the rate and the iteration and
+never on the data, and every rate runs in the bench. Counters added to a copy
+of the RTL confirmed those reasons over the ten runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - number
+   * - run 010
      - level
      - change
      - caught by, or why not
@@ -237,19 +256,20 @@ memory limit, so sign-off proved none of them equivalent.
      - ``phase_q == CHECK_START`` stuck at 0 in the spacing counters
        (``ldpc_sequencer.sv``:208), so the first check group loses its four
        extra cycles
-     - Not caught. The check walker's restart and the first group's own six
-       or more reads already keep that group's last read far enough from the
-       variable sweep's last, so no cycle of any run changes. Not proved
-       equivalent.
-     - hand injection, all cores
+     - Not caught. The spacing rule never holds back the last read of the
+       first check group, even with the four cycles counted. Its margin is at
+       least 0, 4 and 16 cycles at rates 1/2, 2/3 and 4/5, so no cycle
+       changes. Not proved equivalent.
+     - hand injection, all cores, counters
    * - 18
      - core
      - ``read_half_q`` held at 0 outside ``read_load``
        (``ldpc_accumulator.sv``:314)
-     - Not caught. It only repeats the first half of a split accumulator read
-       when a stall falls between the two halves, and no rate's schedule has
-       such a stall. Not proved equivalent.
-     - hand injection, all cores
+     - Not caught. The first half of a split accumulator read is repeated
+       only when a collision stall falls between the two halves, and no
+       rate's schedule has one (none in the 1,152 split reads of the ten
+       runs). Not proved equivalent.
+     - hand injection, all cores, counters
    * - 25
      - core
      - row-1 flag of message entry 2 stuck at 0
@@ -287,13 +307,13 @@ memory limit, so sign-off proved none of them equivalent.
        and lanes 12 to 23 of the source are all empty. Proved equivalent
        by a one-off Yosys equivalence check of the funnel, not by sign-off.
      - hand injection, all cores, proof
-   * - 18
+   * - 17
      - top
      - edge SRAM read enabled in test mode (``ldpc_sram_2p.sv``:18,
        ``u_core2.u_bank1.u_even``)
      - Not caught, test mode only, as 95.
      - hand injection
-   * - 19
+   * - 18
      - top
      - bit 1 of the count of unsatisfied checks over lanes 0 to 6 stuck at 0
        (``ldpc_parity_count.sv``:17, ``u_core3``)
@@ -305,8 +325,10 @@ memory limit, so sign-off proved none of them equivalent.
      - ``clear_count`` steps from 3 back to 2 while the flush waits
        (``ldpc_input_fifo.sv``:169)
      - Not caught. After a ``rst_n`` of 11 ``clk`` cycles or more,
-       ``s_axis_tready`` rises one ``dmd_clk`` cycle later (10 instead of 9),
-       inside the limit of 20. Not equivalent.
+       ``s_axis_tready`` rises one ``dmd_clk`` cycle later. The interface
+       note allows up to 20 cycles, and the design takes at most 13 in these
+       runs, so a test from the note cannot tell the two apart. Not
+       equivalent.
      - hand injection with longer resets
    * - 92
      - top
@@ -345,10 +367,15 @@ memory limit, so sign-off proved none of them equivalent.
      - top
      - ``return_valid & return_mask[lane]`` stuck at 1 for lane 8 of slot 1,
        item 6 (``ldpc_accumulator.sv``:384, ``u_core2``)
-     - Not caught. The extra loads come from idle tags or masked lanes, and no
-       run shows a difference even with the change in all four cores. We did
-       not find an input that shows it, and it is not proved equivalent.
-     - hand injection, all cores
+     - Not caught. The extra loads come while the returning tag still names
+       slot 1, item 6 after its last read, when the funnel output holds, or
+       from a lane outside the read's mask. Lane 8 is then loaded again
+       before the group is computed, since the only slot-1 reads of item 6
+       without it are the head of rate-1/2 group 9, whose tail follows, and
+       the last rate-2/3 group, which has four lanes. No compute step in the
+       ten runs read a lane 8 that differs from the unchanged RTL. Not
+       proved equivalent.
+     - hand injection, all cores, counters
 
 The three test-mode mutants would be seen by a simulation that checks the
 SRAM enables during scan shift, not by this bench.

@@ -97,8 +97,11 @@ module ldpc_tb;
     localparam logic [7:0] REG_PARITY_FAILS   = 8'h20;
     localparam logic [7:0] REG_STATUS         = 8'h24;
     localparam logic [7:0] REG_COUNT_CLEAR    = 8'h28;
+    localparam logic [7:0] REG_REVISION       = 8'h2C;
+    localparam logic [7:0] REG_UNDEFINED      = 8'h30;
 
-    localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
+    localparam logic [31:0] ID_VALUE       = 32'h4C44_5043;
+    localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;    // major 1, minor 1
 
     localparam int EVENT_DONE    = 1;
     localparam int EVENT_DROPPED = 2;
@@ -1052,6 +1055,7 @@ module ldpc_tb;
         reg_check(REG_MAX_ITER, 32'd10, 32'h1F, {what, ": MAX_ITER"});
         reg_check(REG_OFFSET, 32'd1, 32'h3, {what, ": OFFSET"});
         reg_check(REG_IRQ_ENABLE, 32'd0, 32'h7, {what, ": IRQ_ENABLE"});
+        reg_check(REG_REVISION, REVISION_VALUE, '1, {what, ": REVISION"});
     endtask
 
     task automatic write_settings(input int max_iter, input int offset, input bit early_stop);
@@ -1143,13 +1147,17 @@ module ldpc_tb;
         check_reset_values("after reset");
         reg_check(REG_STATUS, 32'd0, 32'h10F, "STATUS after reset");
         reg_check(REG_COUNT_CLEAR, 32'd0, '1, "COUNT_CLEAR");
-        reg_check(8'h2C, 32'd0, '1, "undefined address 0x2C");
+        reg_check(REG_UNDEFINED, 32'd0, '1, "undefined address 0x30");
         reg_check(8'hFC, 32'd0, '1, "undefined address 0xFC");
-        reg_write(8'h2C, 32'hFFFF_FFFF);
-        reg_check(8'h2C, 32'd0, '1, "undefined address 0x2C after a write");
+        reg_write(REG_UNDEFINED, 32'hFFFF_FFFF);
+        reg_check(REG_UNDEFINED, 32'd0, '1, "undefined address 0x30 after a write");
         reg_write(REG_ID, 32'h1234_5678);
         reg_write(REG_FRAMES_DONE, 32'h55);
         reg_check(REG_ID, ID_VALUE, '1, "ID after a write");
+        reg_write(REG_REVISION, 32'hFFFF_FFFF);
+        reg_check(REG_REVISION, REVISION_VALUE, '1, "REVISION after writing all ones");
+        reg_write(REG_REVISION, 32'h0);
+        reg_check(REG_REVISION, REVISION_VALUE, '1, "REVISION after writing zero");
         check_counters("after reset");
 
         // write orders, strobes and unaligned addresses
@@ -1325,6 +1333,7 @@ module ldpc_tb;
         transfer = send_frame(settings + 2, "i1o1e0");
         transfer = send_frame(settings + 3, "i1o1e0");
         source_pause = 1'b0;
+        reg_check(REG_REVISION, REVISION_VALUE, '1, "REVISION right after the clk reset");
         check_counters("right after the clk reset");
         reg_check(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE kept through the clk reset");
         wait_drained();
