@@ -7,7 +7,7 @@ SIGNOFF_BUILD ?= build/signoff
 # reports scan as not stitched and does not fail on it.
 SCAN_STITCHED ?= 0
 
-.PHONY: ci-core-floorplan ci-top-floorplan ci-core-equiv early-core early-top
+.PHONY: ci-core-floorplan ci-top-floorplan final-core-floorplan final-top-floorplan ci-core-equiv early-core early-top
 
 # FLOORPLAN AND SCAN TARGETS
 # The core's chain lengths are written for the top, whose chains run through
@@ -21,6 +21,14 @@ ci-core-floorplan: $(CORE_DIR)/global_place.odb scripts/check_floorplan.tcl
 
 ci-top-floorplan: $(TOP_DIR)/global_place.odb scripts/check_floorplan.tcl ci-core-floorplan
 	$(call floorplan_check,ldpc_top,$<,PARTITION_CHAINS=$(CI_BUILD)/ldpc_core_chains.txt)
+
+# The same targets on the finished layouts, where the spare groups are in.
+final-core-floorplan: $(CORE_DIR)/final.odb scripts/check_floorplan.tcl
+	$(call floorplan_check,ldpc_core_final,$<,DESIGN=ldpc_core SYNTH_NETLIST=$(CORE_DIR)/synth/ldpc_core.v \
+		CHAIN_REPORT=$(CI_BUILD)/ldpc_core_final_chains.txt)
+
+final-top-floorplan: $(TOP_DIR)/final.odb scripts/check_floorplan.tcl final-core-floorplan
+	$(call floorplan_check,ldpc_top_final,$<,DESIGN=ldpc_top PARTITION_CHAINS=$(CI_BUILD)/ldpc_core_final_chains.txt)
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the core's RTL, with the SRAMs

@@ -22,8 +22,9 @@ TOP_DIR := $(FLOW_BUILD)/ldpc_top
 CORE_ABSTRACT := $(CORE_DIR)/abstract
 
 # Every stage runs from the project's root and logs into its level's folder.
-pnr_stage = cd $(CURDIR) && DESIGN=$(1) RUN_DIR=$(FLOW_BUILD)/$(1) STAGE=$(2) CORE_ABSTRACT=$(CORE_ABSTRACT) \
-	$(PNR_RUN) -log $(FLOW_BUILD)/$(1)/$(2).log flow/$(2).tcl
+pnr_stage_in = cd $(CURDIR) && DESIGN=$(1) RUN_DIR=$(3) STAGE=$(2) CORE_ABSTRACT=$(CORE_ABSTRACT) \
+	$(PNR_RUN) -log $(3)/$(2).log flow/$(2).tcl
+pnr_stage = $(call pnr_stage_in,$(1),$(2),$(FLOW_BUILD)/$(1))
 
 .PHONY: synth-core floorplan-core place-core clock-core abstract-core synth-top floorplan-top place-top \
 	pictures ci-core-place flow-clean
@@ -48,7 +49,7 @@ $(CORE_DIR)/floorplan.odb: $(CORE_DIR)/synth/ldpc_core.v flow/floorplan.tcl flow
 $(CORE_DIR)/global_place.odb: $(CORE_DIR)/floorplan.odb flow/global_place.tcl
 	$(call pnr_stage,ldpc_core,global_place)
 
-$(CORE_DIR)/place.odb: $(CORE_DIR)/global_place.odb flow/place.tcl
+$(CORE_DIR)/place.odb: $(CORE_DIR)/global_place.odb flow/place.tcl flow/spares.tcl
 	$(call pnr_stage,ldpc_core,place)
 
 # CLOCK TREE
@@ -78,7 +79,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/ldpc_top.v flow/floorplan.tcl flow/ld
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/floorplan.odb flow/global_place.tcl
 	$(call pnr_stage,ldpc_top,global_place)
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb flow/place.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb flow/place.tcl flow/spares.tcl
 	$(call pnr_stage,ldpc_top,place)
 
 # PICTURES

@@ -84,7 +84,7 @@ signoff:
 	$(call signoff_step,xreset,$(MAKE) -f Makefile xreset-core xreset-top); \
 	$(call signoff_step,flat-timing,$(MAKE) -f flow/signoff.mk flat-timing); \
 	$(call signoff_step,bank-map,$(MAKE) -f Makefile bank-map); \
-	$(call signoff_step,floorplan,$(MAKE) -f Makefile ci-core-floorplan ci-top-floorplan SCAN_STITCHED=1); \
+	$(call signoff_step,floorplan,$(MAKE) -f Makefile ci-core-floorplan ci-top-floorplan final-top-floorplan SCAN_STITCHED=1); \
 	$(call signoff_step,exceptions,$(MAKE) -f flow/exceptions.mk exception-report); \
 	$(call signoff_step,views,$(MAKE) -f flow/signoff.mk views); \
 	$(call signoff_step,pictures,$(MAKE) -f flow/route.mk route-pictures); \

@@ -529,10 +529,16 @@ foreach bterm [$block getBTerms] {
     dict set chains $port [list [lsort -unique $clocks] $length $last $ending $cut]
 }
 
+# Spare flops are unscanned, so they are counted on their own.
 set flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-        incr flops
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops [$inst getName]
+        } else {
+            incr flops
+        }
     }
 }
 
@@ -596,8 +602,10 @@ if {[dict size $chains] == 0} {
     }
     judge [expr {[llength $missing] == 0}] scan_ports \
         [expr {[llength $missing] ? "no chain from [listed $missing]" : "[dict size $chains] chains, one from each scan_in port"}]
-    judge [expr {[dict size $chained_flops] == $flops}] scan_cover \
-        "[dict size $chained_flops] of $flops flip-flops of this level in chains"
+    set chained_spares [lmap name $spare_flops { expr {[dict exists $chained_flops $name] ? $name : [continue]} }]
+    judge [expr {[dict size $chained_flops] == $flops && [llength $chained_spares] == 0}] scan_cover \
+        "[dict size $chained_flops] of $flops functional flip-flops of this level in chains"
+    report INFO scan_spares "[llength $spare_flops] spare flip-flops, unscanned[expr {[llength $chained_spares] ? ", but chained: [listed $chained_spares]" : ""}]"
 
     if {[info exists ::env(CHAIN_REPORT)]} {
         set out [open $::env(CHAIN_REPORT) w]

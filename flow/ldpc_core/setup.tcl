@@ -41,3 +41,12 @@ set hold_margin 0.1
 # gets a round that repairs capacitance and slew with a 10% margin.
 set eco_always 1
 set eco_design_margin 10
+
+# SPARES
+# Groups on a grid of about 200 um, and none of the units below needs a group
+# of its own. The core has no REVISION register.
+set spare_pitch 200.0
+set spare_reach 100.0
+set spare_near {}
+set revision_tie_pattern ""
+set revision_tie_count 0

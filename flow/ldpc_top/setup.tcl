@@ -31,3 +31,17 @@ set setup_margin 0.0
 
 # CLOCK TREE AND REPAIR
 set hold_margin 0.1
+
+# SPARES
+# Groups on a grid of about 200 um over both arms. Each unit below must have
+# a group within 100 um of its centre, the input FIFO by its read side.
+set spare_pitch 200.0
+set spare_reach 100.0
+set spare_near {
+    register_file u_register_file.*
+    fifo_read_side u_input_fifo.beat_*
+    dispatcher u_dispatcher.*
+    output_arbiter u_output_arbiter.*
+}
+set revision_tie_pattern u_register_file.g_revision_bit*
+set revision_tie_count 16
