@@ -23,10 +23,13 @@ if {$setup_before < 0 || $hold_before < 0 || ([info exists eco_always] && $eco_a
             odb::dbWire_destroy $wire
         }
     }
+
+    # Removing the fillers also removed the decap cells, so they go back after
+    # the round's detailed placement and before its detailed route.
+    filler_placement $fill_cells
+    global_connect
     global_route -end_incremental
     detailed_route -output_drc $run_dir/eco_drc.rpt -verbose 1
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-    global_connect
     extract_parasitics -for_timing -ext_model_file $rules
     utl::info FLW 91 "[llength $touched] nets routed again"
 }

@@ -5,10 +5,43 @@ source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # FILL
-# The ECO stage refills its own gaps, so a call here only fills what is left.
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# The route and ECO stages place the decap cells, so a call here only fills
+# what is left, with plain fill.
+filler_placement $plain_fill_cells
 global_connect
 check_placement -verbose
+
+# DECAP
+# Count and capacitance of the decap cells in the finished layout. Each
+# cell's capacitance comes from a simulation of the kit's netlist at the
+# typical corner (scripts/decap_capacitance.sp).
+set file [open $::env(DECAP_VALUES)]
+set decap_values [dict create]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^(sg13g2_decap_\d+)\s+(\S+)$} $line -> cell farads]} {
+        dict set decap_values $cell $farads
+    }
+}
+close $file
+set decap_count 0
+set decap_farads 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_decap_* $cell]} continue
+    if {![dict exists $decap_values $cell]} {
+        utl::error FLW 96 "no capacitance for $cell in $::env(DECAP_VALUES)"
+    }
+    incr decap_count
+    set decap_farads [expr {$decap_farads + [dict get $decap_values $cell]}]
+}
+set file [open $run_dir/decap.rpt w]
+puts $file "decap_cells $decap_count"
+puts $file [format "decap_capacitance_pf %.1f" [expr {$decap_farads * 1e12}]]
+close $file
+utl::info FLW 97 [format "decap: %d cells, %.1f pF" $decap_count [expr {$decap_farads * 1e12}]]
+if {$decap_count == 0} {
+    utl::error FLW 98 "final layout holds no decap cells"
+}
 
 # CHECKS
 # The finished layout must be clean by the router's own rules, antennas and
@@ -30,7 +63,7 @@ check_supplies
 # router's patches.
 write_db $run_dir/final.odb
 write_def $run_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_antennanp} $run_dir/final.v
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $run_dir/final.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $run_dir/final.spef
 foreach corner $corners {

@@ -10,9 +10,22 @@ LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 STDCELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
 SIGNOFF_OUT ?= build/signoff
+DECAP_VALUES := $(FLOW_BUILD)/decap/capacitance.txt
+export DECAP_VALUES
 
 .PHONY: cts-core route-core eco-core finish-core gds-core cts-top route-top eco-top finish-top gds-top \
 	signoff-core signoff-top route-pictures
+
+# DECAP CAPACITANCE
+# The simulator reads the kit's own start-up file, which finds the models and
+# cell netlists, from a copy beside the run.
+$(DECAP_VALUES): scripts/decap_capacitance.sp
+	mkdir -p $(@D)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(@D)/
+	cd $(@D) && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/scripts/decap_capacitance.sp > run.log 2>&1
+	grep '^sg13g2_decap_' $(@D)/run.log > $@.new
+	test $$(wc -l < $@.new) -eq 2 || { cat $(@D)/run.log; exit 1; }
+	mv $@.new $@
 
 # CORE
 cts-core: $(CORE_DIR)/clock.odb
@@ -29,7 +42,7 @@ $(CORE_DIR)/eco.odb: $(CORE_DIR)/route.odb flow/eco.tcl flow/ldpc_core/eco.tcl f
 	$(call pnr_stage,ldpc_core,eco)
 $(CORE_DIR)/eco.odb: THREADS = $(ROUTE_THREADS)
 
-$(CORE_DIR)/final.odb: $(CORE_DIR)/eco.odb flow/finish.tcl
+$(CORE_DIR)/final.odb: $(CORE_DIR)/eco.odb flow/finish.tcl $(DECAP_VALUES)
 	$(call pnr_stage,ldpc_core,finish)
 
 $(CORE_DIR)/final.gds: $(CORE_DIR)/final.odb flow/stream.py
@@ -65,7 +78,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/ldpc_top/eco.tcl flow
 	$(call pnr_stage,ldpc_top,eco)
 $(TOP_DIR)/eco.odb: THREADS = $(ROUTE_THREADS)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/finish.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/finish.tcl $(DECAP_VALUES)
 	$(call pnr_stage,ldpc_top,finish)
 
 # The core's own GDS stands in for its abstract.

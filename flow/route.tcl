@@ -36,10 +36,10 @@ utl::info FLW 83 "after repair: worst setup slack [format %.3f [worst_slack -max
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 
-# FILL
-# Plain fill cells only, placed before the detailed route. Decap cells break
-# the kit's Metal1 spacing rule (M1.b) next to routed pins.
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# DECAP AND FILL
+# Both go in before the detailed route, which then keeps its Metal1 clear of
+# the decap cells' (rule M1.b).
+filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
