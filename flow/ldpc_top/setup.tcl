@@ -30,7 +30,13 @@ set place_density 0.60
 set setup_margin 0.0
 
 # CLOCK TREE AND REPAIR
-set hold_margin 0.1
+# Input ports are timed from the register nearest the mean clock arrival, so
+# a port path carries the skew to its capture register. Sign-off's own
+# extraction puts the long trunk wires of the tree later at the fast corner,
+# and it picks its reference register with the parasitics read. At 1.0, scan_in[15]
+# into its chain's first flop had 0.087 ns less hold slack in sign-off than in
+# the flow, under one cell library, so the margin is 0.1 ns above the core's.
+set hold_margin 0.2
 
 # SPARES
 # Groups on a grid of about 200 um over both arms. Each unit below must have
