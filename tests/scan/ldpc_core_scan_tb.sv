@@ -5,17 +5,20 @@ module ldpc_core_scan_tb;
     timeprecision 1ps;
 
     logic       clk = 1'b0;
+    logic       rst_n = 1'b1;
+    logic       scan_en = 1'b1;
     logic [3:0] scan_in;
     logic [3:0] scan_out;
     logic       done;
+    string      pulsed;
 
     // Shift clock of 25 MHz
     always #20 clk = ~clk;
 
     ldpc_core u_dut (
         .clk                (clk),
-        .rst_n              (1'b1),
-        .scan_en            (1'b1),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .test_mode          (1'b1),
         .scan_in            (scan_in),
         .scan_out           (scan_out),
@@ -54,6 +57,28 @@ module ldpc_core_scan_tb;
         .CLK (CLK),
         .SCE (SCE)
     );
+
+    // RESET DURING SHIFT
+    // In test mode the top drives rst_n from its port around the synchronizer,
+    // and its shift timing cuts hold on that path, which is safe only while
+    // the reset stays inactive with scan_en high. The reset is synchronous, so
+    // it is sampled at every rising edge of the shift clock.
+    assert property (@(posedge clk) scan_en |-> rst_n)
+        else $fatal(1, "reset asserted in shift: rst_n=%b", $sampled(rst_n));
+
+    // +shift_reset=rst_n pulses the reset for one cycle in mid-shift, which
+    // the assertion must stop.
+    initial begin
+        if ($value$plusargs("shift_reset=%s", pulsed)) begin
+            if (pulsed != "rst_n") begin
+                $fatal(1, "+shift_reset=%s names no reset port of the core", pulsed);
+            end
+            repeat (100) @(negedge clk);
+            rst_n = 1'b0;
+            @(negedge clk);
+            rst_n = 1'b1;
+        end
+    end
 
     initial begin
         wait (done);

@@ -7,9 +7,12 @@ module ldpc_top_scan_tb;
     logic        clk = 1'b0;
     logic        scan_en = 1'b1;
     logic        rst_n = 1'b1;
+    logic        axil_rst_n = 1'b1;
+    logic        dmd_rst_n = 1'b1;
     logic [17:0] scan_in;
     logic [17:0] scan_out;
     logic        done;
+    string       pulsed;
 
     logic        s_axis_tready;
     logic        m_axis_tvalid;
@@ -24,8 +27,8 @@ module ldpc_top_scan_tb;
         .axil_clk       (clk),
         .dmd_clk        (clk),
         .rst_n          (rst_n),
-        .axil_rst_n     (rst_n),
-        .dmd_rst_n      (rst_n),
+        .axil_rst_n     (axil_rst_n),
+        .dmd_rst_n      (dmd_rst_n),
         .s_axis_tdata   (32'd0),
         .s_axis_tuser   (3'd0),
         .s_axis_tlast   (1'b0),
@@ -74,6 +77,33 @@ module ldpc_top_scan_tb;
         .SCE (SCE)
     );
 
+    // RESETS DURING SHIFT
+    // Shift timing cuts hold on the reset bypass, which is safe only while
+    // every reset stays inactive with scan_en high. The resets are synchronous
+    // and every clock port runs on clk, so they are sampled at each of its
+    // rising edges.
+    assert property (@(posedge clk) scan_en |-> rst_n && axil_rst_n && dmd_rst_n)
+        else $fatal(1, "reset asserted in shift: rst_n=%b axil_rst_n=%b dmd_rst_n=%b",
+                    $sampled(rst_n), $sampled(axil_rst_n), $sampled(dmd_rst_n));
+
+    // +shift_reset=PORT pulses that reset for one cycle in mid-shift, which
+    // the assertion must stop.
+    initial begin
+        if ($value$plusargs("shift_reset=%s", pulsed)) begin
+            repeat (100) @(negedge clk);
+            case (pulsed)
+                "rst_n": rst_n = 1'b0;
+                "axil_rst_n": axil_rst_n = 1'b0;
+                "dmd_rst_n": dmd_rst_n = 1'b0;
+                default: $fatal(1, "+shift_reset=%s names no reset port of the top", pulsed);
+            endcase
+            @(negedge clk);
+            rst_n = 1'b1;
+            axil_rst_n = 1'b1;
+            dmd_rst_n = 1'b1;
+        end
+    end
+
     initial begin
         wait (done);
 
@@ -84,6 +114,8 @@ module ldpc_top_scan_tb;
         @(negedge clk);
         scan_en = 1'b0;
         rst_n = 1'b0;
+        axil_rst_n = 1'b0;
+        dmd_rst_n = 1'b0;
         @(negedge clk);
         if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
             $fatal(1, "reset not bypassed: tready %b, tvalid %b, bvalid %b, rvalid %b after one edge in reset",
