@@ -19,11 +19,40 @@ models=(
 )
 mkdir -p "$build/lint"
 
+# WAIVERS
+# A waiver that names a signal (-match "*NAME*") becomes one for the line that
+# declares it, since the simulator's lint ignores -match and would waive the
+# rule for the whole file. A name that is not declared exactly once stops the
+# lint.
+waivers=$build/lint/lint.vlt
+declared_on() {
+    local glob=$1 name=$2 source
+    for source in "${sources[@]}"; do
+        if [[ $source == $glob ]]; then
+            grep -n -E "^\s*(logic|wire|reg)\b[^;]*\b$name\s*[;,=]" "$source" | cut -d : -f 1
+        fi
+    done
+}
+while IFS= read -r line; do
+    if [[ $line =~ ^(lint_off .*-file \"([^\"]+)\")\ -match\ \"\*([A-Za-z_][A-Za-z0-9_]*)\*\"$ ]]; then
+        lines=($(declared_on "${BASH_REMATCH[2]}" "${BASH_REMATCH[3]}"))
+        if [[ ${#lines[@]} -ne 1 ]]; then
+            echo "LINT FAIL waiver of ${BASH_REMATCH[3]}: ${#lines[@]} declarations in ${BASH_REMATCH[2]}" >&2
+            exit 1
+        fi
+        line="${BASH_REMATCH[1]} -lines ${lines[0]}"
+    elif [[ $line == lint_off*-match* ]]; then
+        echo "LINT FAIL waiver names no signal: $line" >&2
+        exit 1
+    fi
+    echo "$line"
+done < "$root/tests/unit/lint.vlt" > "$waivers"
+
 # LINT
 status=0
 for unit in "${units[@]}"; do
     if $SIM_LINT ${SIM_DEFINE_FLAG}FUNCTIONAL $SIM_TOP_FLAG "$unit" \
-        "$root/tests/unit/lint.vlt" "${sources[@]}" "${models[@]}" > "$build/lint/$unit.log" 2>&1; then
+        "$waivers" "${sources[@]}" "${models[@]}" > "$build/lint/$unit.log" 2>&1; then
         echo "LINT PASS $unit"
     else
         grep '^%' "$build/lint/$unit.log" || tail -n 5 "$build/lint/$unit.log"
