@@ -11,6 +11,8 @@ BUILD  ?= build
 -include flow/signoff.mk
 -include flow/exceptions.mk
 -include flow/checks.mk
+-include flow/proofs.mk
+-include flow/shift_reset.mk
 
 .PHONY: all model-test vectors vectors-check bank-map cycles model-report units core-regress bench early ci signoff clean
 

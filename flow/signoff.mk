@@ -80,10 +80,12 @@ signoff:
 	if [ $$status -ne 0 ]; then tail -20 $(SIGNOFF_STEPS)/layout.log; exit 1; fi; \
 	$(call signoff_step,signoff-core,$(MAKE) -f flow/route.mk signoff-core); \
 	$(call signoff_step,signoff-top,$(MAKE) -f flow/route.mk signoff-top); \
-	$(call signoff_step,scan-sim,$(MAKE) -f Makefile scan-sim-core scan-sim-top); \
+	$(call signoff_step,scan-sim,$(MAKE) -f Makefile scan-sim-core scan-sim-top scan-reset-in-shift); \
 	$(call signoff_step,xreset,$(MAKE) -f Makefile xreset-core xreset-top); \
 	$(call signoff_step,flat-timing,$(MAKE) -f flow/signoff.mk flat-timing); \
 	$(call signoff_step,bank-map,$(MAKE) -f Makefile bank-map); \
+	$(call signoff_step,decap,$(MAKE) -f Makefile decap-missing); \
+	$(call signoff_step,proofs,$(MAKE) -f Makefile survivor-proofs survivor-proofs-broken); \
 	$(call signoff_step,floorplan,$(MAKE) -f Makefile ci-core-floorplan ci-top-floorplan final-top-floorplan SCAN_STITCHED=1); \
 	$(call signoff_step,exceptions,$(MAKE) -f flow/exceptions.mk exception-report); \
 	$(call signoff_step,views,$(MAKE) -f flow/signoff.mk views); \
