@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading concrete cases through it
 (R1 to R13), and again once the RTL ran (S1, S2). Findings C1 to C4 came from
-the closure of both levels' layouts. Each finding below has been fixed in the
+the closure of both levels' layouts, and P1 to P4 from the review of the plan
+for releases 1.1 and 1.2. Each finding below has been fixed in the
 plan. The cover column names the test or run that shows the fix and whether it
 has been run.
 
@@ -172,3 +173,47 @@ has been run.
      - The outline is derived again from the frozen netlist at 52%
        (1,870.08 x 1,186.92 um), and the check allows half a point.
      - Floorplan check: 51.9%, and the old outline fails it.
+   * - P1
+     - A spare group's scan flop with its clock pin tied is an unclocked
+       register (about 40 in the core and 60 at the top), so the flow's
+       constraint check and sign-off's ``constrained`` fail, and a stitch
+       that meets the spares stops.
+     - serious
+     - Spares go in after the stitch and before the clock tree. Each spare
+       flop's clock pin joins the ungated clock net of the flops nearest to
+       it, its data, scan input and scan enable are tied low and its reset
+       high, and it is listed as unscanned.
+     - Release 1.1: the place stage's constraint check, sign-off's
+       ``constrained`` and the floorplan check's scan cover on the finished
+       layouts (run 012).
+   * - P2
+     - The core's ECO round always runs and starts by removing fill, and the
+       kit's decap cells are spacers, so a refill with plain fill leaves the
+       core's final layout without decap.
+     - serious
+     - Every ECO round puts decap back after its detailed placement. The
+       finishing stage counts decap cells and their capacitance in the final
+       database and stops on a count of zero.
+     - Decap counts of both levels in run 012. ``make decap-missing`` runs
+       the finishing stage on an ECO database stripped of its fill and sees
+       it stop.
+   * - P3
+     - An ECO planned as an RTL edit in place makes a clean checkout
+       synthesize a new top, whose frozen check against 1.1 fails on nearly
+       every cell, and a start built from an old commit is missing in a
+       shallow clone.
+     - serious
+     - The 1.1 RTL and scripts stay. The change is a patch in ``eco/``
+       applied to a copy, the ECO stage starts from the top's routed database
+       of the same build, and the ECO has a sign-off configuration of its own.
+     - Release 1.2, not yet made: one ``make signoff`` that builds 1.1 and
+       the ECO, with ``frozen`` passing.
+   * - P4
+     - The input FIFO's write pointer has no reset and is cleared by the
+       flush, so after ``dmd_rst_n`` alone the planned ``input_pending`` bit
+       reads 1, or a random value in gate simulation, for the whole reset.
+     - serious
+     - The bit is low while ``read_flush`` is high, and the specification
+       says so.
+     - Release 1.2, not yet made: reads of ``STATUS`` during and just after
+       each reset alone in the patched testbench.
