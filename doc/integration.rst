@@ -187,6 +187,182 @@ synchronizer. The chain simulations of ``make signoff`` shift a pattern
 through every chain of both levels' placed netlists, in which the chains are
 stitched. Later stages only add buffers and hold cells between flops.
 
+Spare cells, revision ties and decap
+------------------------------------
+
+From release 1.1 both levels hold spare groups for metal-only changes. A
+group has two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``,
+one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1`` and ``sg13g2_buf_4``, one scan flop with reset
+(``sg13g2_sdfrbpq_1``) and four tie cells of its own, two of each value. The
+kit allows a tie cell eight loads, and a group has 26 input pins to tie, so
+one tie cell of each value is not enough. Names start with ``spare_N_``.
+
+- The logic and tie cells are do-not-touch. Their inputs are tied, the nand,
+  nor, inverter and mux inputs low and the others high, and their outputs
+  are open.
+- The spare flop is unscanned. Data, scan input and scan enable are tied low
+  and the reset high. Its clock pin is on the ungated clock net of the flops
+  nearest to it, so the tree reaches it: ``clk`` in the core, and at the top
+  ``dmd_clk`` along the input FIFO's write side, ``axil_clk`` beside the
+  register file and ``clk`` elsewhere.
+- Groups stand on a grid of about 200 um over the rows, leaving out points on
+  a macro, its halo or the keep-out. The output arbiter's centre lies 338 um
+  from the nearest grid point, so it has a group of its own (top group 62).
+  The register file, the input FIFO's read side and the dispatcher have a
+  grid group within 27, 73 and 60 um of their centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of the placed cells
+   * - ``ldpc_core``
+     - 36
+     - 576
+     - 1.5% of 38,256
+   * - ``ldpc_top``
+     - 63
+     - 1,024, with the 16 spare revision ties
+     - 10.3% of 9,936
+
+The ``REVISION`` register's bits 15 to 0 each come from a tie cell of their
+own (``u_register_file.g_revision_bit[i].u_tie``). The layout places each
+next to the read multiplexer gate that it drives, with a spare tie cell of
+the other value beside it (``spare_revision_i``), so a metal-only change can
+flip bit i by moving that one gate input to the spare.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of
+four sites or more before the detailed route, and plain fill cells the rest.
+The ECO round puts them back after its detailed placement. The finishing
+stage counts them in the final database and stops if there are none. The
+capacitance of each cell is simulated from the kit's netlist at 1.20 V and
+25 C (17.9 fF for ``sg13g2_decap_4`` and 35.5 fF for ``sg13g2_decap_8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - capacitance
+   * - ``ldpc_core``
+     - 40,744
+     - 1,335.9 pF
+   * - ``ldpc_top``, own cells
+     - 167,102
+     - 5,886.2 pF
+
+.. csv-table:: Spare groups of ``ldpc_core`` (lower left corner of the spare flop, um)
+   :header: group, x, y, clock
+   :widths: 10, 15, 15, 15
+
+   0, 84.0, 98.3, ``clk``
+   1, 109.4, 294.8, ``clk``
+   2, 115.7, 699.3, ``clk``
+   3, 115.2, 888.3, ``clk``
+   4, 105.6, 1088.6, ``clk``
+   5, 324.5, 298.6, ``clk``
+   6, 323.0, 691.7, ``clk``
+   7, 316.3, 899.6, ``clk``
+   8, 525.6, 294.8, ``clk``
+   9, 522.2, 691.7, ``clk``
+   10, 525.6, 888.3, ``clk``
+   11, 719.5, 291.1, ``clk``
+   12, 730.6, 695.5, ``clk``
+   13, 733.0, 884.5, ``clk``
+   14, 939.4, 294.8, ``clk``
+   15, 944.6, 491.4, ``clk``
+   16, 941.8, 691.7, ``clk``
+   17, 928.8, 873.2, ``clk``
+   18, 1146.7, 298.6, ``clk``
+   19, 1149.1, 495.2, ``clk``
+   20, 1152.0, 688.0, ``clk``
+   21, 1145.8, 892.1, ``clk``
+   22, 1348.8, 291.1, ``clk``
+   23, 1358.9, 495.2, ``clk``
+   24, 1360.8, 691.7, ``clk``
+   25, 1353.6, 892.1, ``clk``
+   26, 1562.4, 291.1, ``clk``
+   27, 1562.4, 495.2, ``clk``
+   28, 1573.4, 691.7, ``clk``
+   29, 1557.1, 884.5, ``clk``
+   30, 1771.7, 98.3, ``clk``
+   31, 1769.8, 294.8, ``clk``
+   32, 1782.2, 491.4, ``clk``
+   33, 1770.2, 695.5, ``clk``
+   34, 1773.6, 888.3, ``clk``
+   35, 1777.0, 1084.9, ``clk``
+
+.. csv-table:: Spare groups of ``ldpc_top`` (lower left corner of the spare flop, um)
+   :header: group, x, y, clock
+   :widths: 10, 15, 15, 15
+
+   0, 105.6, 495.2, ``dmd_clk``
+   1, 105.1, 691.7, ``dmd_clk``
+   2, 104.2, 892.1, ``dmd_clk``
+   3, 100.8, 1092.4, ``dmd_clk``
+   4, 98.4, 1292.8, ``dmd_clk``
+   5, 104.6, 1485.5, ``dmd_clk``
+   6, 106.1, 1685.9, ``dmd_clk``
+   7, 106.6, 1882.4, ``clk``
+   8, 105.6, 2079.0, ``clk``
+   9, 105.6, 2275.6, ``clk``
+   10, 106.1, 2475.9, ``clk``
+   11, 104.6, 2680.0, ``clk``
+   12, 305.3, 499.0, ``dmd_clk``
+   13, 305.3, 691.7, ``dmd_clk``
+   14, 301.0, 892.1, ``dmd_clk``
+   15, 304.3, 1088.6, ``dmd_clk``
+   16, 300.5, 1285.2, ``clk``
+   17, 306.7, 1489.3, ``clk``
+   18, 304.3, 1689.7, ``clk``
+   19, 301.4, 1878.7, ``clk``
+   20, 304.8, 2079.0, ``clk``
+   21, 303.4, 2283.1, ``clk``
+   22, 301.4, 2472.1, ``clk``
+   23, 305.3, 2680.0, ``axil_clk``
+   24, 503.0, 98.3, ``clk``
+   25, 502.1, 298.6, ``clk``
+   26, 698.9, 98.3, ``clk``
+   27, 694.1, 298.6, ``clk``
+   28, 899.0, 98.3, ``clk``
+   29, 901.4, 298.6, ``clk``
+   30, 1090.1, 98.3, ``clk``
+   31, 1096.3, 298.6, ``clk``
+   32, 1296.0, 98.3, ``clk``
+   33, 1289.8, 291.1, ``clk``
+   34, 1493.8, 98.3, ``clk``
+   35, 1490.4, 298.6, ``clk``
+   36, 1695.4, 98.3, ``clk``
+   37, 1691.5, 298.6, ``clk``
+   38, 1884.5, 102.1, ``clk``
+   39, 1892.6, 298.6, ``clk``
+   40, 2088.0, 98.3, ``clk``
+   41, 2087.5, 298.6, ``clk``
+   42, 2290.1, 98.3, ``clk``
+   43, 2290.1, 298.6, ``clk``
+   44, 2487.8, 98.3, ``clk``
+   45, 2489.8, 298.6, ``clk``
+   46, 2676.0, 98.3, ``clk``
+   47, 2681.8, 298.6, ``clk``
+   48, 2881.9, 98.3, ``clk``
+   49, 2882.9, 298.6, ``clk``
+   50, 3075.4, 98.3, ``clk``
+   51, 3084.0, 298.6, ``clk``
+   52, 3273.6, 98.3, ``clk``
+   53, 3274.6, 294.8, ``clk``
+   54, 3472.8, 98.3, ``clk``
+   55, 3473.8, 294.8, ``clk``
+   56, 3668.2, 98.3, ``clk``
+   57, 3672.0, 298.6, ``clk``
+   58, 3871.2, 98.3, ``clk``
+   59, 3869.3, 294.8, ``clk``
+   60, 4067.0, 98.3, ``clk``
+   61, 4069.4, 298.6, ``clk``
+   62, 4139.5, 631.3, ``clk``
+
 Antenna figures at the core's pins
 ----------------------------------
 

@@ -5,8 +5,10 @@ The reference model in ``model/`` is a bit-exact Python description of the
 decoder at the frame level. It holds the AR4JA code tables for k = 1,024 at
 rates 1/2, 2/3 and 4/5, a systematic encoder, a quantizing AWGN channel, the
 decoder of ``decoding.rst``, the edge-bank addresses of ``bank_map.rst`` and a
-cycle count of one iteration. It needs Python 3.11 and numpy, and every
-command below runs from the top of the repository.
+cycle count of one iteration. ``model/registers.py`` holds the values of the
+read-only registers (``ID`` and, from release 1.1, ``REVISION``). It needs
+Python 3.11 and numpy, and every command below runs from the top of the
+repository.
 
 Code and encoder
 ----------------
@@ -37,7 +39,8 @@ Commands
      - time
    * - ``python3 -m model.selftest``
      - code tables, syndrome of encoded frames, arithmetic, noise-free
-       decoding, address collisions, cycle bound
+       decoding, address collisions, cycle bound, the read-only register
+       values against the RTL's
      - 1 s
    * - ``python3 -m model.vectors generate``
      - writes ``tests/cases/`` and fails if a frame misses its expected outcome

@@ -91,10 +91,17 @@ in a state that is safe to shift:
 - every clock gate (``sg13g2_slgcp_1``) is held open through its ``SCE`` pin,
   so flops behind a gate shift with the rest of their clock,
 - the reset synchronizers are bypassed, so each reset port acts directly at
-  the next edge and the tester holds it inactive while the chains shift,
+  the next edge and the tester holds it inactive while the chains shift (the
+  shift testbenches assert this at every shift edge, and the constraints cut
+  hold on the bypass in ``shift`` on that ground),
 - both ports of every SRAM and their BIST enables are held off, so neither
   shift nor capture writes the arrays,
 - every chain has exactly one clock, so no lockup latch is needed.
+
+The spare groups' flops (release 1.1) are not scanned. Each has its data,
+scan input and scan enable tied low and its reset tied inactive, and its
+clock pin on the ungated clock net of the flops around it. The floorplan
+check counts them apart from the scan cover (63 at the top, 36 in a core).
 
 No chain ends on the first stage of a synchronizer, and no segment enters a
 core after one. The stitch puts each first stage (``stage1`` of
@@ -166,6 +173,10 @@ check every control output for 32 cycles after the release.
    * - ``make scan-sim-top``
      - every chain shifts its pattern through, reset bypass seen
      - 35 s
+   * - ``make scan-reset-in-shift``
+     - each reset port pulsed once in mid-shift, and every run stops on the
+       reset assertion with that port low (one core run, three top runs)
+     - 28 s
    * - ``make xreset-core``
      - no unknown control output after reset
      - 2 s

@@ -7,6 +7,11 @@ of our own for what that command does not judge. ``make signoff`` runs all of
 it from empty level folders. The targets are in ``flow/signoff.mk``, which is
 read after ``flow/route.mk``.
 
+Every corner of both configurations names the kit's current cell Liberty
+(revision 0.1.4) through its corner entries, so that synthesis, the flow,
+flat timing and sign-off time one library. Before release 1.1 sign-off read
+the flow platform's older copy (0.1.3), whose cells are faster.
+
 What make signoff runs
 ----------------------
 
@@ -34,9 +39,10 @@ listed in ``signoff/pending``. The target fails if any step fails, and ends
      - ``signoff-top``
      - ``signoff run`` on ``ldpc_top``, which needs the core's run to pass
    * - scan-sim
-     - ``scan-sim-core scan-sim-top``
+     - ``scan-sim-core scan-sim-top scan-reset-in-shift``
      - a pattern shifted through every chain of the placed netlists, with the
-       clock gates held open and the SRAMs off (see the scan notes)
+       clock gates held open and the SRAMs off (see the scan notes), and each
+       reset port pulsed in mid-shift, which the reset assertion must catch
    * - xreset
      - ``xreset-core xreset-top``
      - four-state RTL runs in which no control output is unknown after reset
@@ -46,9 +52,20 @@ listed in ``signoff/pending``. The target fails if any step fails, and ends
    * - bank-map
      - ``bank-map``
      - the bank map against every edge address of the reference model
+   * - decap
+     - ``decap-missing``
+     - the core's finishing stage on its ECO database stripped of fill and
+       decap, which must stop on its decap count
+   * - proofs
+     - ``survivor-proofs survivor-proofs-broken``
+     - the equivalence proof of the one surviving mutant that is proved
+       (``doc/testbench.rst``), and the same proof failing on a change that
+       matters
    * - floorplan
-     - ``ci-core-floorplan ci-top-floorplan SCAN_STITCHED=1``
-     - floorplan and scan targets of both levels, chains included
+     - ``ci-core-floorplan ci-top-floorplan final-top-floorplan SCAN_STITCHED=1``
+     - floorplan and scan targets of both levels, chains included, after
+       global placement and again on the finished layouts, where the spare
+       flops are counted apart from the scan cover
    * - exceptions
      - ``exception-report``
      - the endpoints under each timing exception of the top, per mode
@@ -74,25 +91,27 @@ Flat timing
 Sign-off times the top against the core's Liberty view, so the paths inside
 the cores and the wires on both sides of a core port are never timed together
 at the top. ``scripts/flat_timing.tcl`` times the whole design flat in the
-router's timer, one corner a run. It reads:
+router's timer, one mode and corner a run. It reads:
 
 - the routed netlists that sign-off wrote for each level
   (``OUT/layout/final.v``), with every ``ldpc_core`` instance of the top
   linked to the core's netlist
 - the PDK's standard-cell and SRAM Liberty at the corner
-- ``constraints/ldpc_top.sdc`` in ``func`` mode, with propagated clocks
+- ``constraints/ldpc_top.sdc`` in the mode of the run, with propagated
+  clocks
 - sign-off's parasitics of the top, and those of the core once for each of
   the four instances, annotated under the instance's path
 
-``make flat-timing`` runs the slow corner (1.08 V, 125 C) and the fast corner
-(1.32 V, -40 C, SRAM at -55 C). A corner fails on negative setup or hold
+``make flat-timing`` runs ``func`` and ``shift``, each at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAM at -55 C). A run
+fails on negative setup or hold
 slack, on a driver with a load but no parasitics, on an unconstrained
 endpoint, and on any other warning of the timer's setup check. Drivers and
 ports that reach no load (unused SRAM read ports and the AXI4-Lite data bits
 that the register file ignores) are left out of the last three checks. The
 script also reports the worst paths through the core ports, which neither
 level times with parasitics on both sides. The reports go to
-``build/flat/CORNER/``.
+``build/flat/MODE/CORNER/``.
 
 The port budgets count from the mean ``clk`` arrival over every register. In
 the flat design this includes the cores' registers, and at the slow corner the

@@ -304,8 +304,11 @@ of the RTL confirmed those reasons over the ten runs.
      - bit 1 of the fine rotation index of position 20 stuck at 0
        (``ldpc_write_funnel.sv``:38, ``u_core3``)
      - Not caught. Position 20 then reads lane 16 or 17 instead of 18 or 19,
-       and lanes 12 to 23 of the source are all empty. Proved equivalent
-       by a one-off Yosys equivalence check of the funnel, not by sign-off.
+       and lanes 12 to 23 of the source are constant zero inside the
+       funnel. ``make survivor-proofs`` proves the changed funnel equal to
+       the RTL with the equivalence checker, and ``make signoff`` runs it.
+       The same proof fails for position 8, which carries data
+       (``make survivor-proofs-broken``).
      - hand injection, all cores, proof
    * - 17
      - top
@@ -349,10 +352,13 @@ of the RTL confirmed those reasons over the ten runs.
      - top
      - ``tag_q`` takes ``frame_tag`` in every idle cycle
        (``ldpc_sequencer.sv``:380, ``u_core3``)
-     - Not caught. The result port takes the tag only when a frame finishes.
-       A one-off Yosys induction from the zero state, with the walkers' outputs
-       free, proved that the two tags agree in every phase but the idle one.
-     - hand injection, all cores, proof
+     - Not caught. The result port takes the tag only when a frame finishes,
+       and both designs load the same ``frame_tag`` in the cycle that leaves
+       idle. Not proved equivalent: the equivalence checker ends without an
+       answer on the core (``make proof-tag-every-idle``, 600 s, with and
+       without the reset named), since the proof needs the two tags to be
+       equal only outside idle.
+     - hand injection, all cores
    * - 100
      - top
      - ``skid_start`` stuck at 0 (``ldpc_dispatcher.sv``:102)
