@@ -4,7 +4,8 @@ Integration notes
 These notes are for the chip team that places ``ldpc_top``. Ports and
 registers are specified in ``interface.rst``, the floorplan is derived in
 ``floorplan.rst`` and the chains are described in ``scan.rst``. Figures come
-from run 010 (``runs/010-closure.rst``) unless another run is named.
+from run 012 (``runs/012-release-1.1.rst``), the layouts of release 1.1,
+unless another run is named.
 
 Outline and pins
 ----------------
@@ -46,19 +47,19 @@ Power
      - supply pins
      - grid
      - static drop, budget
-     - static drop, run 010
+     - static drop, run 012
    * - ``ldpc_top``
      - ``VDD``, ``VSS`` on TopMetal2
      - Metal1 rails, TopMetal1 and TopMetal2 straps (2.2 um at 75.6 um pitch);
        TopMetal2 crosses each core and joins its TopMetal1 straps by vias
      - 1.5% of the supply
-     - 0.088% (VDD), 0.083% (VSS), estimate
+     - 0.117% (VDD), 0.087% (VSS), estimate
    * - ``ldpc_core``
      - ``VDD``, ``VSS`` on TopMetal1
      - Metal1 rails, TopMetal1 straps (2.2 um at 75.6 um pitch), Metal5
        straps over each SRAM (2.2 um at 25.2 um pitch)
      - 1.5% of the supply, from its pins
-     - 0.067% (VDD), 0.058% (VSS)
+     - 0.079% (VDD), 0.059% (VSS)
 
 The 3% static drop allowed per rail is split evenly between the two levels.
 The chip's grid must reach every TopMetal2 strap of the top. The top's figure
@@ -387,9 +388,9 @@ the core as sign-off does.
    * - every signal pin
      - partial metal area inside the core, and its largest cumulative ratio
        (``ANTENNAMAXAREACAR``)
-     - at most 66.4 against the rule's 200, except ``scan_en`` at 285.9,
-       which has 2.02 um2 of diffusion inside the core and so a far higher
-       allowed ratio
+     - at most 84.3 (``clk``) against the rule's 200, except ``scan_en`` at
+       175.2, which has 2.02 um2 of diffusion inside the core and so a far
+       higher allowed ratio
 
 With these figures the top's router found the nets into the cores that
 would break the rule and repaired them on global routes with jumpers, and
@@ -399,7 +400,7 @@ Hand-off views
 --------------
 
 ``make views`` collects these files from the layouts and sign-off runs of
-``make signoff`` into ``build/views/``. The sizes are those of run 010.
+``make signoff`` into ``build/views/``. The sizes are those of run 012.
 
 .. list-table::
    :header-rows: 1
@@ -409,20 +410,20 @@ Hand-off views
      - ``ldpc_core``
      - made by
    * - GDS
-     - ``ldpc_top.gds``, 73.0 MB
-     - ``ldpc_core.gds``, 51.0 MB
+     - ``ldpc_top.gds``, 76.6 MB
+     - ``ldpc_core.gds``, 52.0 MB
      - the flow's GDS merge
    * - netlist
-     - ``ldpc_top.v``, 1.28 MB
-     - ``ldpc_core.v``, 6.10 MB
+     - ``ldpc_top.v``, 1.49 MB
+     - ``ldpc_core.v``, 6.20 MB
      - sign-off's export of the routed layout
    * - SPEF, slow, typical and fast
-     - ``ldpc_top_slow.spef``, ``_typ``, ``_fast``, 14.1 MB each
-     - ``ldpc_core_slow.spef``, ``_typ``, ``_fast``, 46.6 MB each
+     - ``ldpc_top_slow.spef``, ``_typ``, ``_fast``, 16.1 MB each
+     - ``ldpc_core_slow.spef``, ``_typ``, ``_fast``, 47.4 MB each
      - sign-off's extraction at each corner
    * - SDC, ``func`` and ``shift``
-     - ``ldpc_top_func.sdc``, ``ldpc_top_shift.sdc``, 113 kB each
-     - ``ldpc_core_func.sdc``, ``ldpc_core_shift.sdc``, 47 kB each
+     - ``ldpc_top_func.sdc``, ``ldpc_top_shift.sdc``, 114 kB each
+     - ``ldpc_core_func.sdc``, ``ldpc_core_shift.sdc``, 48 kB each
      - the constraints as sign-off read them at the slow corner
    * - LEF with pin antenna figures
      -
@@ -430,10 +431,10 @@ Hand-off views
      - the flow's abstract step
    * - Liberty, slow, typical and fast
      -
-     - ``ldpc_core_slow.lib``, ``_typ``, ``_fast``, 358 to 367 kB
+     - ``ldpc_core_slow.lib``, ``_typ``, ``_fast``, 367 to 371 kB
      - the flow's abstract step, one corner a session
 
-Every view comes from run 010 at commit ``4444c1c`` (``make signoff``).
+Every view comes from run 012 at commit ``80d9be4`` (``make signoff``).
 
 Estimates
 ---------

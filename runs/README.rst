@@ -324,6 +324,28 @@ inside the cores are not in them.
      - 0
      - 179,090
      - 7.7%
+   * - 012 core, release 1.1
+     - 2026-12-22
+     - 80d9be4
+     - sign-off, whole run (``make signoff``)
+     - 0.213
+     - 0.000
+     - 0.105
+     - 0
+     - 0
+     - 862,927
+     - 74.1% with macros
+   * - 012 top, release 1.1
+     - 2026-12-22
+     - 80d9be4
+     - sign-off, whole run (``make signoff``)
+     - 0.596
+     - 0.000
+     - 0.148
+     - 0
+     - 0
+     - 207,840
+     - 8.9%
 
 Records
 -------
@@ -348,6 +370,10 @@ Records
   the RTL check's register names, the top's exceptions, CI time, and both
   levels to ``SIGNOFF PASS`` in one ``make signoff``, and its release check
   (run 011), which reproduced every figure.
+- ``012-release-1.1.rst``: sign-off on the kit's current cell Liberty, the
+  top's smallest hold margin traced, spare groups, revision ties and decap,
+  the items left open at 1.0, and both levels to ``SIGNOFF PASS`` in one
+  ``make signoff``.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -11,6 +11,31 @@ all.
 
 ![Routed top level](runs/ldpc_top_route.png)
 
+## Release 1.1
+
+Release 1.1 signs off both levels on the kit's current cell Liberty, with
+spare groups and decap cells in both layouts and a `REVISION` register
+(0x0101) at the top whose bits come from tie cells. One
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
+`80d9be4`, with an empty build folder, gave `SIGNOFF PASS` for `ldpc_core`
+(28 checks) and `ldpc_top` (29 checks), and every project check passed
+(run 012, `runs/012-release-1.1.rst`, 77 minutes). `signoff/pending` is
+empty.
+
+- The RTL freeze of release 1.1 is commit `5ca8ed4`. It adds `REVISION` and
+  its tie-cell wrapper to the register file, the only RTL change since
+  `f7daa2a`, and this release is its reason.
+- Sign-off, the flow, synthesis and flat timing now read one library. The
+  move in slack on the 1.0 layouts and the trace of the top's smallest hold
+  margin are in the run record, and the top's flow now repairs hold with a
+  0.2 ns margin.
+- Spares: 36 groups in a core (1.5% of its placed cells) and 63 at the top
+  (10.3%), listed with their positions in `doc/integration.rst`. Decap:
+  40,744 cells (1,336 pF) in a core and 167,102 (5,886 pF) at the top.
+- Release check: a plain `make signoff` from a clean checkout of the release commit, which holds run 012's recorded figures in `runs/signoff.csv` (run 013, in the run record).
+- Release 1.2 (the metal-only ECO of `REVISION` and `STATUS.input_pending`)
+  is not made yet.
+
 ## Release 1.0
 
 Both levels are signed off. One `make signoff` from a clean checkout of
@@ -37,28 +62,29 @@ sign-off RTL check name their bits alike (review finding C2).
 
 ## Targets and results
 
-Figures come from run 010 (`runs/010-closure.rst`), one `make signoff` from a
-clean checkout of commit `4444c1c`.
+Figures come from run 012 (`runs/012-release-1.1.rst`), one `make signoff`
+from a clean checkout of commit `80d9be4`. Those of release 1.0 are in
+`runs/010-closure.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 118 MHz, slack >= 0 | +0.296 ns core, +1.314 ns top | run 010 |
-| hold at every corner | slack >= 0 | +0.114 ns core, +0.047 ns top | run 010 |
-| `axil_clk` 59 MHz, `dmd_clk` 72 MHz, shift at 25 MHz | met | met in sign-off's `slack` check | run 010 |
-| iteration, every rate | <= 1,400 cycles | 1,342 at 1/2, 1,187 at 2/3, 1,094 at 4/5 | bench `workload`, run 010 |
-| frame interval, rate 1/2, ten iterations, four cores | <= 3,500 cycles | 3,390 | bench `workload`, run 010 |
-| static IR drop per level | <= 1.5% | 0.067% core, 0.088% top (estimate) | run 010 |
-| partition starting utilization | 52% | 51.9% (scan-ready netlist) | floorplan check, run 010 |
-| die area at freeze | core <= 2,220,000 um2, top <= 11,560,000 um2 | 2,219,635 um2, 11,545,111 um2 | sign-off `goals`, run 010 |
-| top outline | 3:2 | 4,161.12 x 2,774.52 um, 1.4998 | floorplan check, run 010 |
-| channels between partitions | <= 40 um | 40 um | floorplan check, run 010 |
-| keep-out, 300 um south-west | nothing below TopMetal1 | clean | floorplan check, run 010 |
-| cells | about 18,000 a core, 11,000 top | 30,262 a core, 7,525 top | run 010 |
-| DRC, LVS, antenna | clean | clean at both levels | run 010 |
-| flat timing across the hierarchy, kit's current Liberty | slack >= 0 | +0.407 ns setup (slow), +0.084 ns hold (fast) | `make flat-timing`, run 010 |
-| mutants caught | 85% all, 70% control | core 93.3% and 85%, top 90% and 80% | run 010 |
-| line and branch coverage | 90% | core 99.8% and 99.0%, top 99.7% and 98.8% | run 010 |
-| power on the workload, typical corner | reported | 45.96 mW a core, 192.4 mW top with cores (estimate) | run 010 |
+| core clock, setup at the slow corner with 5% OCV | 118 MHz, slack >= 0 | +0.213 ns core, +0.596 ns top | run 012 |
+| hold at every corner | slack >= 0 | +0.105 ns core, +0.148 ns top | run 012 |
+| `axil_clk` 59 MHz, `dmd_clk` 72 MHz, shift at 25 MHz | met | met in sign-off's `slack` check | run 012 |
+| iteration, every rate | <= 1,400 cycles | 1,342 at 1/2, 1,187 at 2/3, 1,094 at 4/5 | bench `workload`, run 012 |
+| frame interval, rate 1/2, ten iterations, four cores | <= 3,500 cycles | 3,390 | bench `workload`, run 012 |
+| static IR drop per level | <= 1.5% | 0.079% core, 0.117% top (estimate) | run 012 |
+| partition starting utilization | 52% | 51.9% (scan-ready netlist) | floorplan check, run 012 |
+| die area at freeze | core <= 2,220,000 um2, top <= 11,560,000 um2 | 2,219,635 um2, 11,545,111 um2 | sign-off `goals`, run 012 |
+| top outline | 3:2 | 4,161.12 x 2,774.52 um, 1.4998 | floorplan check, run 012 |
+| channels between partitions | <= 40 um | 40 um | floorplan check, run 012 |
+| keep-out, 300 um south-west | nothing below TopMetal1 | clean | floorplan check, run 012 |
+| cells | about 18,000 a core, 11,000 top | 30,262 a core, 7,565 top (synthesis) | run 012 |
+| DRC, LVS, antenna | clean | clean at both levels | run 012 |
+| flat timing across the hierarchy, `func` and `shift` | slack >= 0 | `func` +0.236 ns setup (slow), +0.105 ns hold (fast); `shift` +4.739 ns and +0.105 ns | `make flat-timing`, run 012 |
+| mutants caught | 85% all, 70% control | core 93.3% and 85%, top 90% and 80% | run 012 |
+| line and branch coverage | 90% | core 99.8% and 99.0%, top 99.7% and 98.8% | run 012 |
+| power on the workload, typical corner | reported | 47.98 mW a core, 202.0 mW top with cores (estimate) | run 012 |
 
 ## Known weaknesses
 
@@ -69,15 +95,23 @@ clean checkout of commit `4444c1c`.
   the decoder enters reset, and they are lost (`doc/interface.rst`, reset
   table). The requirement that no port accepts a transfer while the logic
   behind it is in reset is therefore met only from the second `dmd_clk` edge.
-- Sign-off times with the flow platform's copy of the cell Liberty, which is
-  older than the kit's. Flat timing, the project's own check, uses the kit's
-  current Liberty and passes. The top's smallest hold margin in sign-off is
-  +0.047 ns, on a scan input into its chain's first flop in `func`.
+- Input ports at the top are timed from a reference register near the mean
+  clock arrival, so a port path carries the skew to its capture flop, and
+  sign-off's extraction puts the top's trunk wires later than the flow's.
+  The top's flow repairs hold with 0.2 ns of margin to cover this, and the
+  delay cells that this puts on the `m_axis_tready` input give the top's
+  worst setup slack (+0.596 ns, against +1.314 ns at 1.0).
+- A spare group has two tie cells of each value where the plan names one,
+  because a tie cell may drive eight pins and a group has 26 to tie.
+- Decap fills every gap, so most of the top's 167,102 decap cells sit in the
+  empty rows of the arms. They make sign-off's routing check of the top
+  several times longer (2,923 s into its run against 317 s at 1.0). With
+  them and the spares the top counts over 10,000 cells, so its DRC now runs
+  without the kit's extra rules, as the core's does.
 - The top's timing across the core ports, its power and its IR drop rest on
   the core's Liberty views, so they are estimates (`doc/integration.rst`).
-- The core's decks ran without the kit's extra rules, as a release run does
-  for blocks of over 10,000 cells. The top has fewer cells of its own, so its
-  DRC runs them, on one core, in about an hour.
+- Both levels' decks run without the kit's extra rules, as a release run
+  does for blocks of over 10,000 cells. The top's ran them up to release 1.0.
 - The accumulator's read checker covers the edge memory only, not the
   decision store; the row-1 parity timing is checked in the core regression,
   not in the top-level bench.
@@ -85,12 +119,15 @@ clean checkout of commit `4444c1c`.
   only in test mode, which the functional bench holds low; the scan
   simulation checks the SRAMs stay off in shift but is not part of the mutant
   check. Sign-off's survivor proofs at the top stop at the memory limit
-  (32 GB in `make signoff`, 24 GB in CI), so none is proved there; two were
-  proved equivalent by one-off checks outside the project.
-- The hold cut on the reset bypass in `shift` rests on the tester holding the
-  resets inactive while the chains shift, which the scan testbench does but
-  does not assert. The beat registers' crossing bound is covered only
-  structurally, by sign-off's `crossings`.
+  (32 GB in `make signoff`, 24 GB in CI), so none is proved there. One, the
+  write funnel's position-20 change, is proved equal by
+  `make survivor-proofs`, which `make signoff` runs. The sequencer's idle-tag
+  change is not proved: the equivalence checker gives no answer.
+- The hold cut on the reset bypass in `shift` rests on the resets staying
+  inactive while `scan_en` is high. The shift testbenches assert it, so a
+  tester's pattern is held to it only through those simulations. The beat
+  registers' crossing bound is covered only structurally, by sign-off's
+  `crossings`.
 - The smaller core outline is tighter west of the load pins (global routing
   up to 124% of what the detailed router can fill in one build, with no edge
   short of real tracks); detailed routing is clean.
@@ -101,8 +138,9 @@ clean checkout of commit `4444c1c`.
 - One-bit register arrays that the RTL writes one element at a time still
   pair correctly in the RTL check; one assigned as a whole would break the
   check's naming again.
-- The lint waiver for the edge bank's spare read bits is given by line
-  numbers, since the simulator's lint ignores waivers by name.
+- The lint waiver for the edge bank's spare read bits names its signals,
+  but the simulator's lint ignores waivers by name, so `tests/unit/lint.sh`
+  turns each into a waiver for the line that declares the signal.
 
 ## Using the repository
 
@@ -123,6 +161,10 @@ beside the others.
 | `make gds-core abstract-core gds-top` | both levels from RTL to GDS, with the core's views |
 | `make signoff` | rebuilds both levels from empty folders and runs the full sign-off of each and the project's own checks |
 | `make exception-report` | the endpoints under each timing exception of the top, per mode |
+| `make flat-timing` | both levels timed flat in `func` and `shift` at the slow and fast corners (after `make signoff`) |
+| `make scan-reset-in-shift` | each reset pulsed in mid-shift, which the shift testbenches' assertion must catch |
+| `make decap-missing` | the core's finishing stage on a layout without decap, which must stop |
+| `make survivor-proofs survivor-proofs-broken` | the equivalence proof of a surviving mutant, and the same proof on a change that must fail |
 | `make views` | collects the hand-off views into `build/views/` |
 
 `build/` is a scratch folder and may be a link to a larger disk.
@@ -136,7 +178,8 @@ The project needs the `signoff` command, which is the sign-off: only its
 `$PDK_ROOT` and Python 3 with numpy. Synthesis, place and route, simulation
 and equivalence run on four installed tools, whose versions and steps are in
 `tools/README.rst`. Of the open tools, `make signoff` runs OpenROAD for the
-layout pictures and KLayout's Python module for the GDS merge. Yosys and
+layout pictures, KLayout's Python module for the GDS merge and ngspice with
+the kit's models for the decap cells' capacitance. Yosys and
 Verilator are not run by the project; the sign-off command brings its own.
 
 ## Documents
