@@ -268,8 +268,30 @@ IR drop rise with the slower library, the spares' clock load and
 the decap cells' leakage. The top's power and drop rest on the core's
 Liberty view and stay estimates.
 
+Release check (run 013)
+-----------------------
+
+A plain ``make signoff`` from a clean checkout of commit ``a3038a3``, which
+holds run 012's figures in ``runs/signoff.csv``, with an empty build folder,
+took 72 minutes. Both final DEFs were equal to run 012's byte for byte, and
+every figure was the same:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ldpc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    make signoff: PASS
+
+This checkout lay beside the locked limits, so ``lock`` ran and passed too.
+
+CI on commit ``c15b567`` (the same design, fewer documents) passed its 14
+steps in 8 minutes 40 seconds from a clean checkout with an empty ``HOME``.
+
 Not run
 -------
 
 The top's mutant check stops its survivor proofs at the 32 GB limit, as at
-1.0. Sign-off's ``lock`` did not run in this checkout.
+1.0. Sign-off's ``lock`` did not run in run 012's checkout (it did in run
+013).

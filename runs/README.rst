@@ -373,7 +373,8 @@ Records
 - ``012-release-1.1.rst``: sign-off on the kit's current cell Liberty, the
   top's smallest hold margin traced, spare groups, revision ties and decap,
   the items left open at 1.0, and both levels to ``SIGNOFF PASS`` in one
-  ``make signoff``.
+  ``make signoff``, and its release check (run 013), which reproduced every
+  figure.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -32,7 +32,13 @@ empty.
 - Spares: 36 groups in a core (1.5% of its placed cells) and 63 at the top
   (10.3%), listed with their positions in `doc/integration.rst`. Decap:
   40,744 cells (1,336 pF) in a core and 167,102 (5,886 pF) at the top.
-- Release check: a plain `make signoff` from a clean checkout of the release commit, which holds run 012's recorded figures in `runs/signoff.csv` (run 013, in the run record).
+- Release check: a plain `make signoff` from a clean checkout of commit
+  `a3038a3`, which holds run 012's recorded figures, with an empty build
+  folder, gave `SIGNOFF PASS` for `ldpc_core` (30 checks) and `ldpc_top`
+  (31 checks) with sign-off's `record` and `lock` checks passing, and every
+  project step passed (run 013, 72 minutes). Both levels' layouts were
+  equal to run 012's byte for byte, and every figure came out the same. The
+  release commit is `a3038a3`; later commits change only documents.
 - Release 1.2 (the metal-only ECO of `REVISION` and `STATUS.input_pending`)
   is not made yet.
 
@@ -46,7 +52,7 @@ four-state reset simulations, flat timing at both corners, the bank-map and
 floorplan checks, the exception report and the hand-off views (run 010,
 `runs/010-closure.rst`). `signoff/pending` is empty.
 
-The RTL is frozen at commit `f7daa2a`. It differs from the first freeze
+Release 1.0's RTL is frozen at commit `f7daa2a`. It differs from the first freeze
 (`d1fe262`) only in the declarations of four register arrays of the check
 unit and the read funnel, which are now packed so that synthesis and the
 sign-off RTL check name their bits alike (review finding C2).
