@@ -18,7 +18,8 @@ checkout of commit ``80d9be4``, with ``build/`` a link to an empty folder
     flat timing shift slow: setup slack 4.739 ns, hold slack 0.365 ns
     flat timing shift fast: setup slack 7.183 ns, hold slack 0.105 ns
 
-Every project step passed. ``lock`` does not apply in a checkout that has
+Every project step passed, and the routed pictures of both levels are
+``runs/ldpc_core_route.png`` and ``runs/ldpc_top_route.png``. ``lock`` does not apply in a checkout that has
 no locked limits beside it, and ``record`` does not apply to a run that
 records its figures.
 
