@@ -263,7 +263,7 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - bits 3 to 0 core busy, bit 8 input frame open
+     - bits 3 to 0 core busy, bit 8 input frame open, bit 9 input pending
    * - 0x28
      - ``COUNT_CLEAR``
      - WO
@@ -272,14 +272,25 @@ Registers
    * - 0x2C
      - ``REVISION``
      - RO
-     - 0x0101
+     - 0x0102
      - bits 15 to 8 major release number, bits 7 to 0 minor release number
 
 ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is 1.
 
 ``REVISION`` holds the release number. It was added in release 1.1, which
-reads 0x0101. Bits 31 to 16 read 0, and writes are ignored, as at the other
-read-only registers.
+reads 0x0101, and release 1.2 reads 0x0102. Bits 31 to 16 read 0, and writes
+are ignored, as at the other read-only registers.
+
+``STATUS.input_pending`` (bit 9) is part of release 1.2, and in release 1.1
+the bit reads 0. It is 1 while a soft-symbol beat waits on the read side of
+the input FIFO: a word that is written and not yet read out, or a beat held
+for the frame assembler. It is 0 while the read side flushes, so a reset of
+one domain never shows a beat that is being discarded. The flush begins
+within four ``dmd_clk`` and four ``clk`` cycles after ``rst_n`` or
+``dmd_rst_n`` falls and lasts until the FIFO is empty after the reset's
+release, and the bit then stays 0 until the next beat is accepted at
+``s_axis``. ``axil_rst_n`` does not change the bit. Like the other ``STATUS``
+bits, it lives in ``clk`` and is read as synchronous data.
 
 The events are taken in ``clk``. Frame done is the acceptance of a frame's
 last output beat, and parity failure is the same beat of a frame whose parity
