@@ -109,7 +109,8 @@ Beats outside a frame are discarded and not counted. ``s_axis_tready`` is low
 while the input logic is in reset, from two ``dmd_clk`` edges after ``rst_n``
 falls until the ``clk`` domain has left reset (the reset table below gives the
 window at the start), and while ``CTRL.enable`` is 0. The input FIFO holds 32
-beats.
+beats in its storage, and one more waits in its output register for the frame
+assembler.
 
 Decoded output
 --------------

@@ -414,3 +414,159 @@ Not covered
 - The count of unsatisfied checks is tested with two of them in lanes 0 and
   1, and in lanes 5 and 6, of one group. Other small counts that fall in one
   group are not set up.
+
+Release 1.2
+-----------
+
+Release 1.2 reads 0x0102 at ``REVISION`` and adds ``STATUS.input_pending``
+(bit 9). The bench described above stays as it is for release 1.1, and the
+release 1.2 bench is made from it by the patch in ``eco/`` that make applies to
+a copy, like the RTL change. The patch changes the following:
+
+- ``REVISION_VALUE`` is 0x0000_0102.
+- Every ``STATUS`` check that covered bits 3 to 0 and 8 now covers bit 9.
+  The idle reads at the end of ``rate12``, ``rate23``, ``rate45``,
+  ``registers`` and ``workload`` and the read after reset in ``registers``
+  expect 0. The read in ``registers`` with ``CTRL.enable`` at 0 in a frame
+  expects bit 9 at 0, because the input has then been idle for 300
+  ``dmd_clk`` cycles and the frame's core takes every beat that waits.
+- ``STATUS`` is read during each reset of one domain and just after it,
+  which covers finding P4 of the design review, and while the input stalls.
+
+Reads around a reset
+~~~~~~~~~~~~~~~~~~~~
+
+During ``rst_n`` and ``dmd_rst_n`` the register port is not in reset, so the
+bench reads ``STATUS`` once while the reset is held and again as the first
+access after its release. The first read is offered four ``dmd_clk`` and six
+``clk`` cycles after the reset falls, since the interface note has the flush
+running after four cycles of each clock, and two ``clk`` cycles are added as
+for any data in ``clk``. It must be accepted before the release. From then on
+``input_pending`` must read 0 until a beat is taken at ``s_axis``, so both
+reads must return before the next beat is taken, or the run fails as a bench
+error. The resets were lengthened to make room for the first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reset
+     - traffic when the reset falls
+     - checked
+   * - ``reset_clk``
+     - ``rst_n``, 24 ``clk`` cycles (8 before)
+     - input streaming, no longer paused
+     - bits 9, 8 and 3 to 0 read 0 in both reads
+   * - ``reset_dmd``
+     - ``dmd_rst_n``, 16 ``dmd_clk`` cycles (6 before)
+     - input streaming, no longer paused
+     - bit 9 reads 0 in both reads
+   * - ``backpressure``
+     - ``dmd_rst_n``, 16 ``dmd_clk`` cycles (6 before)
+     - input FIFO full, bit 9 read as 1 just before
+     - bit 9 reads 0 in both reads
+   * - ``settings``
+     - ``axil_rst_n``, 5 ``axil_clk`` cycles
+     - input paused in a frame, bit 9 read as 0 just before
+     - bit 9 reads 0 and bit 8 reads 1 after the reset
+
+In ``reset_clk`` the first access after the reset is now this ``STATUS``
+read, and ``REVISION`` is read next. During ``axil_rst_n`` the register port
+itself is in reset, so no read can be made. The first access after it stays
+the read of ``MAX_ITER``, and ``STATUS`` is read next. The input pauses for
+this reset because ``input_pending`` has no known value while beats flow.
+
+Reads while the input stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While frames stream freely the bench does not check the bit, because the
+interface note gives no delay from an accepted beat to ``input_pending``. It
+checks the bit where its value is certain:
+
+- In ``backpressure``, after each of the two stalls has lasted 300
+  ``dmd_clk`` cycles, the FIFO is full and bit 9 must read 1. In
+  ``workload`` the same read follows the stall of the ninth frame. The run
+  fails as a bench error if ``s_axis_tready`` rises during such a read.
+- In ``workload`` the ninth frame, which waits for a core, is let in one beat
+  at a time, and ``STATUS`` is read 32 ``clk`` cycles after each beat. When
+  the input then stalls with H beats taken, 32 of them are FIFO words and one
+  is the beat held for the frame assembler, so bit 9 must have read 1 once
+  H - 32 beats were in. The design stalls at H = 35 and reads 1 from 3 beats
+  on. This takes the FIFO's 32 beats as words apart from the held beat, as
+  the interface note describes them.
+
+Hand injection
+~~~~~~~~~~~~~~
+
+We injected each change below into a copy of the patched RTL and ran the
+ten runs in the simulator. The unchanged patched RTL passes every run. In
+sign-off's bench check, the release 1.1 RTL with the release 1.2 bench fails
+five runs: ``registers``,
+``settings`` and ``reset_clk`` on ``REVISION``, and ``backpressure`` and
+``workload`` on bit 9 at the stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - failing runs
+   * - ``!read_flush &&`` dropped from ``input_pending``
+     - ``backpressure`` and ``reset_dmd``: the read during ``dmd_rst_n``
+       gives 1
+   * - ``||`` made ``&&``
+     - ``workload``: 0 with 3 of 35 beats in
+   * - ``|| beat_valid`` dropped
+     - ``workload``: 0 with 3 of 35 beats in
+   * - ``!read_empty ||`` dropped
+     - none, see below
+   * - ``!read_flush`` inverted
+     - ``backpressure``, ``reset_dmd`` and ``workload``
+   * - ``!read_empty`` inverted
+     - ``rate12``, ``rate23``, ``rate45``, ``settings``, ``registers`` and
+       ``workload``: the idle reads give 1
+   * - ``input_pending`` tied to 0
+     - ``backpressure`` and ``workload``
+   * - ``input_pending`` tied to 1
+     - every run but ``malformed``
+   * - ``STATUS`` bit 9 taken from ``frame_open``
+     - ``backpressure``, ``settings`` and ``registers``
+   * - ``input_pending`` moved to ``STATUS`` bit 10
+     - ``backpressure`` and ``workload``
+   * - ``STATUS`` bit 9 tied to 0
+     - ``backpressure`` and ``workload``
+
+With ``!read_flush &&`` dropped, both reads in ``reset_clk`` still give 0.
+The ``clk`` reset also clears the read side's copy of the write pointer, and
+the write side has cleared its pointer before the release, so only a
+``dmd_rst_n`` shows the fault. With ``!read_empty ||`` dropped, the bit
+shows only the held beat. A FIFO word with no held beat lasts one ``clk``
+cycle, because the held beat is loaded as soon as a word shows, so the bit
+rises one cycle late, which the interface note does not rule out.
+
+Run time and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle counts change only in ``backpressure`` (17,955), ``reset_clk``
+(4,619) and ``reset_dmd`` (4,481). Sign-off's ``rtl_simulation_s`` was
+measured with the two benches run in turn at a machine load of about 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - first run
+     - second run
+   * - release 1.1 on its RTL
+     - 25.8 s
+     - 22.8 s
+   * - release 1.2 on the patched RTL
+     - 23.7 s
+     - 21.5 s
+
+Not run:
+
+- Sign-off's mutant check on the patched RTL. The changes above were
+  injected by hand in the simulator, and sign-off's bench check ran only on
+  the unchanged patched RTL and on the release 1.1 RTL.
+- Gate-level simulation of the patched top.
+- A ``rst_n`` short enough to end before the write side clears its pointer.
