@@ -235,6 +235,41 @@ next to the read multiplexer gate that it drives, with a spare tie cell of
 the other value beside it (``spare_revision_i``), so a metal-only change can
 flip bit i by moving that one gate input to the spare.
 
+Release 1.2 uses 11 of the top's spare cells and leaves the core's spares
+untouched. The groups are chosen by the ECO stage, nearest to the nets that
+each cell joins, and the buffers of the long net from the groups on its way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells used
+     - function in release 1.2
+   * - 17 (x 306.7, y 1489.3 um)
+     - ``o21ai``, ``buf``
+     - ``input_pending`` (inverted) at the FIFO's read side, and its first
+       buffer
+   * - 19 (y 1878.7 um)
+     - ``buf``
+     - second buffer of the long net
+   * - 21 (y 2283.1 um)
+     - ``buf``
+     - third buffer of the long net
+   * - 23 (x 305.3, y 2680.0 um)
+     - ``nor2_0``, ``nand2_0``, ``nand2_1``
+     - gating by the register file's reset and the ``STATUS`` address, and
+       the merge into bit 9 of the read value
+   * - ``spare_revision_0``, ``spare_revision_1``
+     - tie-low and tie-high
+     - ``REVISION`` bits 0 and 1, for minor number 2
+
+Left for later changes: groups 17, 21 and 19 keep every cell but the ones
+above, group 23 keeps one ``nor2``, two inverters, the ``mux2``, ``xor2``,
+``a21oi``, ``o21ai``, ``buf`` and its flop, the other 59 groups are whole,
+and 14 revision bits keep their spare tie. The old tie cells of bits 0 and 1
+stay in place on their nets with no load, so a later release can move the
+bits back.
+
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of
 four sites or more before the detailed route, and plain fill cells the rest.
 The ECO round puts them back after its detailed placement. The finishing

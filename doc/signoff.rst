@@ -3,7 +3,9 @@ Sign-off
 
 Both levels are signed off by the sign-off command, configured in
 ``signoff/ldpc_core.toml`` and ``signoff/ldpc_top.toml``, and by a few scripts
-of our own for what that command does not judge. ``make signoff`` runs all of
+of our own for what that command does not judge. Release 1.2's metal-only
+ECO of the top has a configuration of its own, ``signoff/ldpc_top_eco.toml``
+(below). ``make signoff`` runs all of
 it from empty level folders. The targets are in ``flow/signoff.mk``, which is
 read after ``flow/route.mk``.
 
@@ -69,14 +71,37 @@ listed in ``signoff/pending``. The target fails if any step fails, and ends
    * - exceptions
      - ``exception-report``
      - the endpoints under each timing exception of the top, per mode
-   * - views
-     - ``views``
-     - the hand-off views, below
    * - pictures
      - ``route-pictures``
      - the routed layout pictures of both levels, in ``runs/``
+   * - eco-layout
+     - ``eco-source eco-synth gds-eco``
+     - release 1.2: the patched copy, its synthesis and the ECO stage on the
+       finished 1.1 top, to GDS
+   * - signoff-eco
+     - ``signoff-eco``
+     - ``signoff run`` on ``ldpc_top_eco``
+   * - eco-unchanged
+     - ``eco-core-unchanged eco-cells-unchanged`` and their ``-broken`` twins
+     - the core unchanged in the ECO's GDS and views, and no cell added,
+       removed, moved or resized, each seen failing on an altered input
+   * - eco-scan-sim
+     - ``scan-sim-eco``
+     - the shift pattern through every chain of the ECO's final netlist
+   * - eco-flat-timing
+     - ``flat-timing`` on the ECO's sign-off folder
+     - flat timing of release 1.2, both modes and corners
+   * - eco-exceptions
+     - ``exception-report`` on the ECO's folder
+     - the exception report of release 1.2
+   * - eco-views
+     - ``views``
+     - the hand-off views, below, with the top's from release 1.2
+   * - eco-pictures
+     - ``eco-pictures``
+     - the routed top of release 1.2 and the wiring that the ECO changed
 
-The design is signed off when both ``signoff run`` steps end in
+The design is signed off when the three ``signoff run`` steps end in
 ``SIGNOFF PASS`` and every other step passes. Each ``signoff run`` process is
 held to ``SIGNOFF_MEMORY_GB`` (32), because the mutant check's survivor proof
 grows until memory runs out and could take another check's process down with
@@ -118,11 +143,52 @@ the flat design this includes the cores' registers, and at the slow corner the
 mean comes to 2.570 ns against 2.565 ns in the top's own run, so the port
 paths are timed against nearly the same reference.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 is a metal-only ECO of the finished 1.1 top, made in the same
+build. Release 1.1's RTL, testbench, model and flow scripts stay as they are,
+so ``make`` rebuilds 1.1 from the same checkout. The change itself is a set
+of patches in ``eco/`` (RTL, model and testbench), which ``make eco-source``
+applies to a copy in ``build/eco/src/``, with a design file that lists the
+copy. ``make eco-synth`` synthesizes that copy, only as the reference of the
+ECO's equivalence check.
+
+The stage ``flow/metal_eco.tcl`` copies the top's finished database, reads
+the edits of ``flow/ldpc_top/metal_eco.tcl`` and writes to
+``build/flow/ldpc_top_eco/``. The edits only move pins between nets. Each
+net of the 1.1 database that they use is first checked for its driver. The
+spare cells come from the groups nearest to the nets that they join, and
+the buffers of the long net from the groups on its way, about 400 um apart.
+No cell is added, moved, resized or removed, and fill and decap stay as they
+are. Every net that gains or loses a pin loses its wire, and the router's
+incremental session routes those nets alone. It loads every other wire as it
+stands, and antenna faults may only be cured by bridges to another layer.
+The stage stops on any router violation, antenna fault or open, and reports
+the slack of the changed registers before and after.
+
+``signoff/ldpc_top_eco.toml`` includes the top's locked limits, reads the
+patched copy's design file, compares the final netlist with the copy's
+synthesis (``equiv``) and its RTL (``rtl``), runs the patched testbench, and
+holds a ``[frozen]`` table against the start DEF that keeps the base layers,
+ports, pins, outline and clock tree. Its goals are ``cells_added``,
+``cells_removed`` and ``cells_moved`` at 0, and ``nets_rerouted`` is
+reported. A fault moves one cell of the final DEF, which the frozen check
+must fail.
+
+The frozen check counts the two spare ``REVISION`` tie cells that the change
+uses as added, although both stand in the start DEF at the same places and
+its ``base_layers`` item passes. They had no connection there. This is listed
+in ``signoff/pending`` as a fault of the command, and
+``make eco-cells-unchanged`` stands in for the goal: it compares the
+components of the start and final DEF by name, cell and place.
+
 Hand-off views
 --------------
 
 ``make views`` copies the views of both levels into ``build/views/`` and
-fails if any is missing. Layout and abstract come from the flow. Netlists,
+fails if any is missing. The top's views are those of release 1.2, from the
+ECO's folders. Layout and abstract come from the flow. Netlists,
 parasitics and constraints come from sign-off, so they belong to the layout
 that sign-off judged. Each mode's SDC is the set of constraints as sign-off
 read them at the slow corner. Its port delays name that layout's reference

@@ -242,6 +242,20 @@ placed beside it near the register file's read path. A later release can
 then change the number with a metal-only change that moves one connection
 for each bit that flips.
 
+Release 1.2 is such a change, made on release 1.1's routed top. ``REVISION``
+reads 0x0102, and ``STATUS`` gains bit 9, ``input_pending``, which is 1 while
+a beat waits on the input FIFO's read side and the FIFO is not flushing
+(``doc/interface.rst``). The bit is formed at the FIFO's read side from the
+empty comparison, the beat register's valid flag and ``read_flush``, and is
+carried about 1.2 mm north to the register file's read mux, where it enters
+bit 9 of the read value under the ``STATUS`` address decode, like the other
+``STATUS`` bits. The ``clk`` to ``axil_clk`` path has one ``clk`` period,
+8.22 ns after uncertainty, and is about 4 ns long with three buffers. Every
+gate and buffer is a spare cell of the 1.1 layout, and no cell is added,
+moved or removed. Release 1.1's RTL stays in ``rtl/``, and release 1.2's is
+that RTL with the patch in ``eco/`` applied. The ECO flow is described in
+``doc/signoff.rst``.
+
 Clocks, resets and modes
 ------------------------
 

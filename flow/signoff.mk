@@ -8,6 +8,8 @@ VIEWS ?= build/views
 SIGNOFF_STEPS ?= $(SIGNOFF_OUT)/steps
 CORE_OUT ?= $(SIGNOFF_OUT)/ldpc_core
 TOP_OUT ?= $(SIGNOFF_OUT)/ldpc_top
+ECO_OUT ?= $(SIGNOFF_OUT)/ldpc_top_eco
+ECO_DIR ?= $(FLOW_BUILD)/ldpc_top_eco
 FLAT_LIMIT ?= 1800
 FLAT_SDC ?= constraints/ldpc_top.sdc
 
@@ -36,19 +38,22 @@ flat-timing:
 # HAND-OFF VIEWS
 # Layout and abstract come from the flow, netlists, parasitics and the
 # constraints as read from sign-off. Each mode's SDC is the one written at the
-# slow corner, whose port delays name that layout's reference registers.
+# slow corner, whose port delays name that layout's reference registers. The
+# top's views are those of release 1.2, from the ECO's folders.
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_TOP_DIR ?= $(ECO_DIR)
+VIEW_TOP_OUT ?= $(ECO_OUT)
 
 VIEW_FILES := $(CORE_DIR)/final.gds:ldpc_core.gds \
-	$(TOP_DIR)/final.gds:ldpc_top.gds \
+	$(VIEW_TOP_DIR)/final.gds:ldpc_top.gds \
 	$(CORE_ABSTRACT)/ldpc_core.lef:ldpc_core.lef \
 	$(foreach corner,slow typ fast,$(CORE_ABSTRACT)/ldpc_core_$(corner).lib:ldpc_core_$(corner).lib) \
 	$(CORE_OUT)/layout/final.v:ldpc_core.v \
-	$(TOP_OUT)/layout/final.v:ldpc_top.v \
+	$(VIEW_TOP_OUT)/layout/final.v:ldpc_top.v \
 	$(foreach pair,$(CORNER_NAMES),$(CORE_OUT)/parasitics/$(word 2,$(subst :, ,$(pair))).spef:ldpc_core_$(word 1,$(subst :, ,$(pair))).spef) \
-	$(foreach pair,$(CORNER_NAMES),$(TOP_OUT)/parasitics/$(word 2,$(subst :, ,$(pair))).spef:ldpc_top_$(word 1,$(subst :, ,$(pair))).spef) \
+	$(foreach pair,$(CORNER_NAMES),$(VIEW_TOP_OUT)/parasitics/$(word 2,$(subst :, ,$(pair))).spef:ldpc_top_$(word 1,$(subst :, ,$(pair))).spef) \
 	$(foreach mode,func shift,$(CORE_OUT)/timing/$(mode)/slow_1p08V_125C/effective.sdc:ldpc_core_$(mode).sdc) \
-	$(foreach mode,func shift,$(TOP_OUT)/timing/$(mode)/slow_1p08V_125C/effective.sdc:ldpc_top_$(mode).sdc)
+	$(foreach mode,func shift,$(VIEW_TOP_OUT)/timing/$(mode)/slow_1p08V_125C/effective.sdc:ldpc_top_$(mode).sdc)
 
 views:
 	rm -rf $(VIEWS)
@@ -63,9 +68,11 @@ views:
 
 # SIGN-OFF
 # Every level is rebuilt from empty level folders, then judged by sign-off
-# and the project's own checks. A failed step does not stop the later ones,
-# except the layout, without which none can run. A level whose every miss is
-# listed in signoff/pending is OPEN, which does not fail the target.
+# and the project's own checks. Release 1.1 comes first, then the ECO of
+# release 1.2 on 1.1's finished top, with its own sign-off and the project's
+# checks on its folder. A failed step does not stop the later ones, except a
+# layout, without which none of its checks can run. A level whose every miss
+# is listed in signoff/pending is OPEN, which does not fail the target.
 signoff_step = start=$$(date +%s); \
 	if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	if [ $$result = PASS ] && grep -q '^SIGNOFF OPEN' $(SIGNOFF_STEPS)/$(1).log; then result=OPEN; open=1; fi; \
@@ -73,7 +80,7 @@ signoff_step = start=$$(date +%s); \
 	    | tee -a $(SIGNOFF_STEPS)/summary.txt
 
 signoff:
-	rm -rf $(CORE_DIR) $(TOP_DIR) $(SIGNOFF_STEPS)
+	rm -rf $(CORE_DIR) $(TOP_DIR) $(ECO_DIR) $(ECO_BUILD) $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
 	status=0; open=0; \
 	$(call signoff_step,layout,$(MAKE) -f flow/route.mk gds-core abstract-core gds-top); \
@@ -88,11 +95,23 @@ signoff:
 	$(call signoff_step,proofs,$(MAKE) -f Makefile survivor-proofs survivor-proofs-broken); \
 	$(call signoff_step,floorplan,$(MAKE) -f Makefile ci-core-floorplan ci-top-floorplan final-top-floorplan SCAN_STITCHED=1); \
 	$(call signoff_step,exceptions,$(MAKE) -f flow/exceptions.mk exception-report); \
-	$(call signoff_step,views,$(MAKE) -f flow/signoff.mk views); \
 	$(call signoff_step,pictures,$(MAKE) -f flow/route.mk route-pictures); \
+	$(call signoff_step,eco-layout,$(MAKE) -f Makefile eco-source eco-synth gds-eco); \
+	if [ $$result = FAIL ]; then tail -20 $(SIGNOFF_STEPS)/eco-layout.log; exit 1; fi; \
+	$(call signoff_step,signoff-eco,$(MAKE) -f Makefile signoff-eco); \
+	$(call signoff_step,eco-unchanged,$(MAKE) -f Makefile eco-core-unchanged eco-core-unchanged-broken \
+	    eco-cells-unchanged eco-cells-unchanged-broken); \
+	$(call signoff_step,eco-scan-sim,$(MAKE) -f Makefile scan-sim-eco); \
+	$(call signoff_step,eco-flat-timing,$(MAKE) -f flow/signoff.mk flat-timing TOP_OUT=$(ECO_OUT) \
+	    FLAT_BUILD=$(FLAT_BUILD)_eco); \
+	$(call signoff_step,eco-exceptions,$(MAKE) -f flow/exceptions.mk exception-report \
+	    EXCEPTION_TOP=$(ECO_DIR) EXCEPTION_BUILD=build/exceptions_eco); \
+	$(call signoff_step,eco-views,$(MAKE) -f flow/signoff.mk views); \
+	$(call signoff_step,eco-pictures,$(MAKE) -f Makefile eco-pictures); \
 	echo; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/signoff-core.log $(SIGNOFF_STEPS)/signoff-top.log; \
-	grep -h '^flat timing' $(SIGNOFF_STEPS)/flat-timing.log; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/signoff-core.log $(SIGNOFF_STEPS)/signoff-top.log \
+	    $(SIGNOFF_STEPS)/signoff-eco.log; \
+	grep -h '^flat timing' $(SIGNOFF_STEPS)/flat-timing.log $(SIGNOFF_STEPS)/eco-flat-timing.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; elif [ $$open -ne 0 ]; then echo "make signoff: OPEN"; \
 	else echo "make signoff: PASS"; fi; \
 	exit $$status
