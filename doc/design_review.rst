@@ -206,8 +206,9 @@ has been run.
      - The 1.1 RTL and scripts stay. The change is a patch in ``eco/``
        applied to a copy, the ECO stage starts from the top's routed database
        of the same build, and the ECO has a sign-off configuration of its own.
-     - Release 1.2, not yet made: one ``make signoff`` that builds 1.1 and
-       the ECO, with ``frozen`` passing.
+     - Run 014: one ``make signoff`` from a clean checkout built 1.1, signed
+       it off, ran the ECO stage and signed the ECO off, with ``frozen``
+       passing and a moved cell failing it (``[[fault]]``).
    * - P4
      - The input FIFO's write pointer has no reset and is cleared by the
        flush, so after ``dmd_rst_n`` alone the planned ``input_pending`` bit
@@ -215,5 +216,7 @@ has been run.
      - serious
      - The bit is low while ``read_flush`` is high, and the specification
        says so.
-     - Release 1.2, not yet made: reads of ``STATUS`` during and just after
-       each reset alone in the patched testbench.
+     - The patched testbench reads ``STATUS`` during and just after each
+       reset alone in mid-traffic, on the RTL and on both netlists from
+       random starts (sign-off's ``bench`` and ``gatesim``, run 014), and
+       fails when the flush mask is left out (``doc/testbench.rst``).

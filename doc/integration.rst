@@ -235,8 +235,8 @@ next to the read multiplexer gate that it drives, with a spare tie cell of
 the other value beside it (``spare_revision_i``), so a metal-only change can
 flip bit i by moving that one gate input to the spare.
 
-Release 1.2 uses 11 of the top's spare cells and leaves the core's spares
-untouched. The groups are chosen by the ECO stage, nearest to the nets that
+Release 1.2 uses 9 of the top's spare cells and leaves the core's spares
+untouched (run 014). The groups are chosen by the ECO stage, nearest to the nets that
 each cell joins, and the buffers of the long net from the groups on its way.
 
 .. list-table::
@@ -435,7 +435,9 @@ Hand-off views
 --------------
 
 ``make views`` collects these files from the layouts and sign-off runs of
-``make signoff`` into ``build/views/``. The sizes are those of run 012.
+``make signoff`` into ``build/views/``. The top's views are those of release
+1.2, from the ECO's folders. The sizes are those of run 014
+(``runs/014-release-1.2.rst``), and equal run 012's to the listed digits.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +471,7 @@ Hand-off views
      - ``ldpc_core_slow.lib``, ``_typ``, ``_fast``, 367 to 371 kB
      - the flow's abstract step, one corner a session
 
-Every view comes from run 012 at commit ``80d9be4`` (``make signoff``).
+Every view comes from run 014 at commit ``fcabb7b`` (``make signoff``).
 
 Estimates
 ---------

@@ -225,6 +225,11 @@ characterized from the routed core, each corner in a run of its own.
 What was run
 ------------
 
+For release 1.2, ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from
+a clean checkout of commit ``fcabb7b`` (run 014, 126 minutes). Both levels
+of 1.1 gave ``SIGNOFF PASS``, the ECO's configuration ``SIGNOFF OPEN`` on the
+listed goal, and every other step passed (``runs/014-release-1.2.rst``).
+
 ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from a clean checkout
 of commit ``4444c1c`` (run 010, 84 minutes), and every step passed with both
 levels at ``SIGNOFF PASS``. Flat timing was first run on the layouts of run

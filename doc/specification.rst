@@ -250,7 +250,8 @@ empty comparison, the beat register's valid flag and ``read_flush``, and is
 carried about 1.2 mm north to the register file's read mux, where it enters
 bit 9 of the read value under the ``STATUS`` address decode, like the other
 ``STATUS`` bits. The ``clk`` to ``axil_clk`` path has one ``clk`` period,
-8.22 ns after uncertainty, and is about 4 ns long with three buffers. Every
+8.22 ns after uncertainty, and takes about 3.3 ns from the FIFO's register to
+the read register, with three buffers on the way. Every
 gate and buffer is a spare cell of the 1.1 layout, and no cell is added,
 moved or removed. Release 1.1's RTL stays in ``rtl/``, and release 1.2's is
 that RTL with the patch in ``eco/`` applied. The ECO flow is described in

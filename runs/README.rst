@@ -346,6 +346,17 @@ inside the cores are not in them.
      - 0
      - 207,840
      - 8.9%
+   * - 014 top, release 1.2 ECO
+     - 2026-12-22
+     - fcabb7b
+     - sign-off, whole run (``make signoff``), after the metal-only ECO
+     - 0.596
+     - 0.000
+     - 0.148
+     - 0
+     - 0
+     - 207,840
+     - 8.9%
 
 Records
 -------
@@ -375,6 +386,10 @@ Records
   the items left open at 1.0, and both levels to ``SIGNOFF PASS`` in one
   ``make signoff``, and its release check (run 013), which reproduced every
   figure.
+- ``014-release-1.2.rst``: the metal-only ECO of release 1.2 on the finished
+  1.1 top, with the spares used, the nets rerouted, slack before and after,
+  the frozen figures and the open goal, in one ``make signoff`` that also
+  rebuilt and signed off release 1.1.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst
@@ -382,4 +397,6 @@ path is still the ready path of run 003.
 
 Pictures of the placed levels are ``ldpc_core_place.png`` and
 ``ldpc_top_place.png``, and of the routed levels ``ldpc_core_route.png`` and
-``ldpc_top_route.png``.
+``ldpc_top_route.png``. ``ldpc_top_eco_route.png`` is the routed top of
+release 1.2, and ``ldpc_top_eco_region.png`` the wiring that its ECO
+changed.

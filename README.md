@@ -11,6 +11,54 @@ all.
 
 ![Routed top level](runs/ldpc_top_route.png)
 
+## Release 1.2
+
+Release 1.2 is a metal-only ECO of release 1.1's routed top. `REVISION`
+reads 0x0102, and `STATUS` gains bit 9, `input_pending`, which is 1 while a
+beat waits on the input FIFO's read side and is 0 during every flush
+(`doc/interface.rst`). Release 1.1's RTL, testbench, model and flow scripts
+are unchanged; the change is the patches in `eco/`, which make applies to a
+copy under `build/eco/src/`, and the stage `flow/metal_eco.tcl` with the
+top's edits in `flow/ldpc_top/metal_eco.tcl` (`doc/signoff.rst`, "Release 1.2
+ECO"). The core is not touched.
+
+One `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
+`fcabb7b`, with an empty build folder, built release 1.1, signed it off, ran
+the ECO stage on the finished 1.1 top and signed the ECO off (run 014,
+`runs/014-release-1.2.rst`, 126 minutes):
+
+```
+SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF OPEN ldpc_top_eco (not signed off): 31 passed; open: goals; not applicable: rebuilt, record
+make signoff: OPEN
+```
+
+- The ECO uses 9 spare cells: an `o21ai` and three `buf_4` along a 1.2 mm
+  path, a `nor2` and two `nand2` beside the register file, and the spare
+  tie cells of `REVISION` bits 0 and 1. No cell is added, moved, resized or
+  removed, fill and decap included. The 20 nets whose pins change are routed
+  again and no other wire moves (`frozen`: base layers, ports, pins, outline
+  and clock tree unchanged, 23 nets differ, three of which only lost their
+  wire with their one load).
+- Open: `ldpc_top_eco` is not signed off, because sign-off's frozen check
+  counts the two spare `REVISION` tie cells as added (`cells_added` = 2),
+  although both stand in the start layout at the same places. This is listed
+  in `signoff/pending` as a fault of the command, and the project's own
+  count (`make eco-cells-unchanged`: 0 added, removed, moved and resized)
+  stands in. Every other check of the ECO passed.
+- The project's checks for 1.2 read the ECO's folders: scan shift through
+  every chain of the ECO's netlist, flat timing in both modes at both
+  corners, the exception report and the views (`make views` gives the top's
+  1.2 views). `make eco-core-unchanged` shows the core's cell in the ECO's
+  GDS equal to 1.1's and its GDS, LEF and Liberty unchanged.
+- The ECO's top has the figures of the 1.1 top (setup +0.596 ns, hold
+  +0.148 ns, 201.98 mW, flat timing unchanged), and the new path into
+  `STATUS` bit 9 has +1.894 ns in the flow's timer. Run 014's core and 1.1
+  top figures equal run 012's in every digit.
+- The release commit is the one that adds run 014's record, on top of
+  `fcabb7b`, which ran; later commits change only documents.
+
 ## Release 1.1
 
 Release 1.1 signs off both levels on the kit's current cell Liberty, with
@@ -39,8 +87,7 @@ empty.
   project step passed (run 013, 72 minutes). Both levels' layouts were
   equal to run 012's byte for byte, and every figure came out the same. The
   release commit is `a3038a3`; later commits change only documents.
-- Release 1.2 (the metal-only ECO of `REVISION` and `STATUS.input_pending`)
-  is not made yet.
+- Release 1.2 is made on this release's layout (above).
 
 ## Release 1.0
 
@@ -69,8 +116,9 @@ sign-off RTL check name their bits alike (review finding C2).
 ## Targets and results
 
 Figures come from run 012 (`runs/012-release-1.1.rst`), one `make signoff`
-from a clean checkout of commit `80d9be4`. Those of release 1.0 are in
-`runs/010-closure.rst`.
+from a clean checkout of commit `80d9be4`. Run 014 (release 1.2, commit
+`fcabb7b`) gave the same figure in every row, for both levels of 1.1 and for
+the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -93,6 +141,19 @@ from a clean checkout of commit `80d9be4`. Those of release 1.0 are in
 | power on the workload, typical corner | reported | 47.98 mW a core, 202.0 mW top with cores (estimate) | run 012 |
 
 ## Known weaknesses
+
+- Release 1.2's ECO configuration is open, not signed off: sign-off's frozen
+  check counts the two spare `REVISION` tie cells as added (listed as a
+  `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
+- The ECO's edits name nets of the 1.1 top by the names that synthesis gave
+  them. The stage checks each one's driver first, so a 1.1 build that names
+  them otherwise stops the stage rather than wiring it wrongly.
+- The bench reads `STATUS.input_pending` at points where the interface fixes
+  its value, so a bit that rises one `clk` cycle late is not caught (a
+  hand-injected fault that drops the pointer comparison survives).
+- Sign-off's routing check of the top spends 19 to 22 minutes on each of its
+  two tiles against a 30-minute time-out; a run beside another whole run
+  timed out.
 
 - A core is 30,262 cells against the requirements' estimate of 18,000; the
   plan is corrected in `doc/specification.rst`. LANES stays 12, since the
@@ -184,7 +245,7 @@ The project needs the `signoff` command, which is the sign-off: only its
 `$PDK_ROOT` and Python 3 with numpy. Synthesis, place and route, simulation
 and equivalence run on four installed tools, whose versions and steps are in
 `tools/README.rst`. Of the open tools, `make signoff` runs OpenROAD for the
-layout pictures, KLayout's Python module for the GDS merge and ngspice with
+layout pictures, KLayout's Python module for the GDS merge and the ECO's comparison of the core, and ngspice with
 the kit's models for the decap cells' capacitance. Yosys and
 Verilator are not run by the project; the sign-off command brings its own.
 
