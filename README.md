@@ -56,8 +56,9 @@ make signoff: OPEN
   +0.148 ns, 201.98 mW, flat timing unchanged), and the new path into
   `STATUS` bit 9 has +1.894 ns in the flow's timer. Run 014's core and 1.1
   top figures equal run 012's in every digit.
-- The release commit is the one that adds run 014's record, on top of
-  `fcabb7b`, which ran; later commits change only documents.
+- The release commit is `72a479a`, which adds run 014's record to the
+  code of `fcabb7b`, the commit that ran; later commits change only
+  documents.
 
 ## Release 1.1
 
