@@ -50,7 +50,7 @@ CORE_VIEWS = $(CORE_DIR)/final.gds $(CORE_ABSTRACT)/ldpc_core.lef \
 metal-eco: $(ECO_DIR)/final.odb
 gds-eco: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/start.odb: $(TOP_DIR)/final.odb
+$(ECO_DIR)/start.odb: $(TOP_DIR)/final.odb $(CORE_VIEWS)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	cp $(TOP_DIR)/final.odb $@
