@@ -146,6 +146,8 @@ the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
 - Release 1.2's ECO configuration is open, not signed off: sign-off's frozen
   check counts the two spare `REVISION` tie cells as added (listed as a
   `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
+  Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
+  (`--only frozen,goals`): `frozen` passed and `cells_added` was still 2.
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
