@@ -229,6 +229,10 @@ For release 1.2, ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from
 a clean checkout of commit ``fcabb7b`` (run 014, 126 minutes). Both levels
 of 1.1 gave ``SIGNOFF PASS``, the ECO's configuration ``SIGNOFF OPEN`` on the
 listed goal, and every other step passed (``runs/014-release-1.2.rst``).
+A plain ``make signoff`` of commit ``7e41906`` on version 1.6d of the
+sign-off command (run 015, 128 minutes) gave the same lines with ``record``
+passing for all three configurations, and the same figures and routed pictures
+(``runs/015-release-check-1.2.rst``).
 
 ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from a clean checkout
 of commit ``4444c1c`` (run 010, 84 minutes), and every step passed with both

@@ -256,4 +256,5 @@ What else ran, and what did not
   22 minutes against a 30-minute time-out. A trial run of the ECO's
   configuration beside another whole run timed out on the second tile.
 - No ECO round on timing was needed, and none ran.
-- Run 014 used ``--record`` and was not repeated as a plain run.
+- Run 014 used ``--record``. The plain run that repeats it is run 015
+  (``015-release-check-1.2.rst``).

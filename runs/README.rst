@@ -390,6 +390,11 @@ Records
   1.1 top, with the spares used, the nets rerouted, slack before and after,
   the frozen figures and the open goal, in one ``make signoff`` that also
   rebuilt and signed off release 1.1.
+- ``015-release-check-1.2.rst``: a plain ``make signoff`` of release 1.2
+  from a clean checkout on the sign-off command's version 1.6d, with
+  ``record`` passing at both levels and for the ECO, every recorded figure
+  and the routed pictures equal to the committed ones, and the ECO's added-cell count
+  unchanged.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

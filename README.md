@@ -58,7 +58,17 @@ make signoff: OPEN
   top figures equal run 012's in every digit.
 - The release commit is `72a479a`, which adds run 014's record to the
   code of `fcabb7b`, the commit that ran; later commits change only
-  documents.
+  documents, except `5d0cae4`, which makes the ECO's start copy wait for
+  the core's views (a plain `make metal-eco` from an empty build folder
+  stopped on the missing core GDS before).
+- Release check: a plain `make signoff` from a clean checkout of commit
+  `7e41906`, with an empty build folder, on version 1.6d of the sign-off
+  command, gave the same three lines with sign-off's `record` check passing
+  for the core, the 1.1 top and the ECO (30, 31 and 32 checks passed). Every
+  recorded figure came out equal to run 014's, the four routed pictures
+  that it draws equal to the committed ones byte for byte, and the ECO's
+  `cells_added` was still 2 (run 015,
+  `runs/015-release-check-1.2.rst`, 128 minutes).
 
 ## Release 1.1
 
@@ -147,16 +157,17 @@ the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
   check counts the two spare `REVISION` tie cells as added (listed as a
   `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
   Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
-  (`--only frozen,goals`): `frozen` passed and `cells_added` was still 2.
+  (`--only frozen,goals`) and in the whole run 015 of commit `7e41906`:
+  `frozen` passed and `cells_added` was still 2.
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
 - The bench reads `STATUS.input_pending` at points where the interface fixes
   its value, so a bit that rises one `clk` cycle late is not caught (a
   hand-injected fault that drops the pointer comparison survives).
-- Sign-off's routing check of the top spends 19 to 22 minutes on each of its
-  two tiles against a 30-minute time-out; a run beside another whole run
-  timed out.
+- Sign-off's routing check of the top spends 19 to 22 minutes (run 014) and
+  20 to 27 minutes (run 015) on each of its two tiles against a 30-minute
+  time-out; a run beside another whole run timed out.
 
 - A core is 30,262 cells against the requirements' estimate of 18,000; the
   plan is corrected in `doc/specification.rst`. LANES stays 12, since the
