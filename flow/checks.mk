@@ -2,7 +2,7 @@
 PYTHON ?= python3
 CHECKS_BUILD ?= build/checks
 
-.PHONY: bank-map-corrupt decap-missing
+.PHONY: bank-map-corrupt decap-missing antenna-strict antenna-strict-bad
 
 # BANK MAP ON CORRUPTED TABLES
 # Every corruption must make the check fail with its own result line. A run
@@ -40,3 +40,45 @@ decap-missing: $(CORE_DIR)/eco.odb $(DECAP_VALUES)
 	@grep -q 'FLW-0098.*no decap cells' $(DECAP_MISSING_DIR)/finish.log || \
 	    { tail -5 $(DECAP_MISSING_DIR)/finish.out; echo "FAIL decap-missing: stopped for another reason"; exit 1; }
 	@echo "PASS decap-missing: $$(grep -m 1 'FLW-0097' $(DECAP_MISSING_DIR)/finish.log | sed 's/.*FLW-0097\] //'), and the stage stops"
+
+# STRICTER ANTENNA CHECK
+# The kit's antenna deck, which sign-off's checks do not replace here, takes
+# a net as protected once any diode joins it, even one that only a higher
+# metal reaches. A run-time copy of the deck, written by
+# scripts/antenna_strict.py, counts each layer's ratio only where no diode is
+# joined yet and holds every net to the limit without a diode. It reads each
+# finished GDS: the core, the release 1.1 top and the release 1.2 ECO. Each
+# run is single-threaded for most of its time, so the three run side by side.
+# A missing GDS or report, or any reported item, fails the target.
+ANTENNA_BUILD := $(CHECKS_BUILD)/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_LAYOUTS := ldpc_core ldpc_top ldpc_top_eco
+
+antenna_cell = $(if $(filter ldpc_top_eco,$(1)),ldpc_top,$(1))
+antenna_run = rm -f $(ANTENNA_BUILD)/$(2).lyrdb; \
+	test -f $(1) || { echo "FAIL antenna-strict: missing $(1)"; exit 1; }; \
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(3) \
+	    -rd report=$(abspath $(ANTENNA_BUILD))/$(2).lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ANTENNA_BUILD)/$(2).log 2>&1 || { tail -5 $(ANTENNA_BUILD)/$(2).log; \
+	    echo "FAIL antenna-strict: the deck stopped on $(1)"; exit 1; }; \
+	$(PYTHON) scripts/antenna_strict.py report $(ANTENNA_BUILD)/$(2).lyrdb
+
+$(ANTENNA_BUILD)/strict.drc: scripts/antenna_strict.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/antenna_strict.py deck $@
+
+antenna-strict-%: $(ANTENNA_BUILD)/strict.drc
+	@$(call antenna_run,$(FLOW_BUILD)/$*/final.gds,$*,$(call antenna_cell,$*))
+
+antenna-strict: $(addprefix antenna-strict-,$(ANTENNA_LAYOUTS))
+	@echo "PASS antenna-strict: $(ANTENNA_LAYOUTS)"
+
+# A small layout whose gate has 400 times its area in Metal1, with a diode
+# that only Metal2 joins: the stricter deck must report it.
+antenna-strict-bad: $(ANTENNA_BUILD)/strict.drc
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py bad $(ANTENNA_BUILD)/bad.gds
+	@if $(call antenna_run,$(ANTENNA_BUILD)/bad.gds,bad,antenna_bad); then \
+	    echo "FAIL antenna-strict-bad: the bad layout passed"; exit 1; fi
+	@grep -q "<category>'Ant.b_Metal1'</category>" $(ANTENNA_BUILD)/bad.lyrdb || \
+	    { echo "FAIL antenna-strict-bad: no Ant.b_Metal1 item for the bad layout"; exit 1; }
+	@echo "PASS antenna-strict-bad: the bad layout fails on Ant.b_Metal1"

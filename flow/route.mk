@@ -5,7 +5,7 @@ endif
 
 # Detailed routing may take twice the threads of the other stages.
 ROUTE_THREADS ?= 8
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 STDCELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds

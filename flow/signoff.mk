@@ -73,6 +73,9 @@ views:
 # checks on its folder. A failed step does not stop the later ones, except a
 # layout, without which none of its checks can run. A level whose every miss
 # is listed in signoff/pending is OPEN, which does not fail the target.
+# The stricter antenna check of the three finished GDS files runs beside the
+# ECO's steps, from the end of its layout, since the top's run takes about 50
+# minutes on one core; its step waits for it, so its time is what is left.
 signoff_step = start=$$(date +%s); \
 	if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	if [ $$result = PASS ] && grep -q '^SIGNOFF OPEN' $(SIGNOFF_STEPS)/$(1).log; then result=OPEN; open=1; fi; \
@@ -98,6 +101,7 @@ signoff:
 	$(call signoff_step,pictures,$(MAKE) -f flow/route.mk route-pictures); \
 	$(call signoff_step,eco-layout,$(MAKE) -f Makefile eco-source eco-synth gds-eco); \
 	if [ $$result = FAIL ]; then tail -20 $(SIGNOFF_STEPS)/eco-layout.log; exit 1; fi; \
+	$(MAKE) -j 4 -f Makefile antenna-strict antenna-strict-bad > $(SIGNOFF_STEPS)/antenna-run.log 2>&1 & antenna_pid=$$!; \
 	$(call signoff_step,signoff-eco,$(MAKE) -f Makefile signoff-eco); \
 	$(call signoff_step,eco-unchanged,$(MAKE) -f Makefile eco-core-unchanged eco-core-unchanged-broken \
 	    eco-cells-unchanged eco-cells-unchanged-broken); \
@@ -108,6 +112,8 @@ signoff:
 	    EXCEPTION_TOP=$(ECO_DIR) EXCEPTION_BUILD=build/exceptions_eco); \
 	$(call signoff_step,eco-views,$(MAKE) -f flow/signoff.mk views); \
 	$(call signoff_step,eco-pictures,$(MAKE) -f Makefile eco-pictures); \
+	antenna_status=0; wait $$antenna_pid || antenna_status=$$?; \
+	$(call signoff_step,antenna-strict,{ cat $(SIGNOFF_STEPS)/antenna-run.log; test $$antenna_status -eq 0; }); \
 	echo; \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/signoff-core.log $(SIGNOFF_STEPS)/signoff-top.log \
 	    $(SIGNOFF_STEPS)/signoff-eco.log; \
