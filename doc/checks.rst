@@ -176,7 +176,9 @@ Seen to fail
 ------------
 
 Each check was run once on a bad input made from a good database by a short
-script, outside the repository.
+script, outside the repository, except the stricter antenna check in the
+last row, whose bad layout the repository draws and CI checks (``make
+antenna-strict-bad``; see the sign-off notes, "Stricter antenna check").
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +218,8 @@ script, outside the repository.
    * - equivalence
      - a run record whose hash of ``rtl/ldpc_core.sv`` differs from the file
      - ``RTL differs from what synthesis read: rtl/ldpc_core.sv``, exit 1
+   * - stricter antenna
+     - a gate of 0.13 um2 under 52 um2 of Metal1, with a diode of 1 um2 that
+       only Metal2 joins
+     - one item in each of ``Ant.b_Metal1`` to ``Ant.b_TopMetal2``,
+       ``FAIL antenna-strict: antenna_bad: 7 items``, exit 1

@@ -431,6 +431,11 @@ With these figures the top's router found the nets into the cores that
 would break the rule and repaired them on global routes with jumpers, and
 sign-off's antenna check of the top passes.
 
+The project's stricter antenna check, which takes no net as protected by a
+diode that only a higher metal joins (``doc/signoff.rst``, "Stricter antenna
+check"), found no item in the core's GDS, the 1.1 top's or the release 1.2
+top's (run 016).
+
 Hand-off views
 --------------
 

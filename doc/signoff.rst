@@ -100,6 +100,12 @@ listed in ``signoff/pending``. The target fails if any step fails, and ends
    * - eco-pictures
      - ``eco-pictures``
      - the routed top of release 1.2 and the wiring that the ECO changed
+   * - antenna-strict
+     - ``antenna-strict antenna-strict-bad``
+     - the stricter antenna check, below, of the core's, the 1.1 top's and
+       the ECO's GDS, and the same check failing on a small bad layout; it
+       starts beside the ECO's steps once the ECO's GDS is written, and the
+       step waits for it, so its logged time is only what was left
 
 The design is signed off when the three ``signoff run`` steps end in
 ``SIGNOFF PASS`` and every other step passes. Each ``signoff run`` process is
@@ -109,6 +115,34 @@ it. The check tolerates a proof that stops, and its survivors then count as
 survivors. ``make signoff SIGNOFF_RECORD=--record`` writes the figures of the
 run to ``runs/signoff.csv``; a plain run compares its figures with that file
 (sign-off's ``record`` check, within 2%).
+
+Stricter antenna check
+----------------------
+
+The kit's antenna deck takes a net as protected once any diode joins it, at
+whatever metal. A diode that only a higher metal reaches does not protect
+the gate while the lower metals are etched, so the deck passes such a net
+although its lower metals may break the ratio. This matters most on the nets
+into the cores, whose gates and drivers lie in the core's GDS, and on the
+nets that the router repaired with jumpers. ``scripts/antenna_strict.py``
+writes a run-time copy of the kit's deck into ``build/checks/antenna/`` with
+three edits: each layer's ratio also sees the diode area joined up to that
+layer, counts only where none is joined yet, and every net is held to the
+limit without a diode (200, ``Ant.b``). Each edit must match the kit's deck
+exactly once, so a changed deck stops the check rather than leaving the
+stock rule in place. ``make antenna-strict`` runs the copy with KLayout on
+the finished GDS of the core, the 1.1 top and the ECO (four tiling threads
+each, about 22 minutes for the core and 51 for a top, mostly on one core),
+and fails on any reported item, on a report that is missing, unreadable or
+lacks a rule's category, and on a deck that stops. ``make
+antenna-strict-bad`` draws a small layout whose gate has 400 times its area
+in Metal1, with a diode joined only on Metal2, and the stricter copy must
+report ``Ant.b_Metal1`` on it; it reports ``Ant.b`` on every metal, since
+the ratios add up. The kit's own deck, run once on that layout by hand,
+passed it. CI runs the bad case too.
+
+Nothing of the deck is kept in the project; sign-off's own ``antenna``
+check is unchanged and still decides the level.
 
 Flat timing
 -----------
@@ -233,6 +267,9 @@ A plain ``make signoff`` of commit ``7e41906`` on version 1.6d of the
 sign-off command (run 015, 128 minutes) gave the same lines with ``record``
 passing for all three configurations, and the same figures and routed pictures
 (``runs/015-release-check-1.2.rst``).
+A plain ``make signoff`` of commit ``428f500``, which adds the stricter
+antenna check, gave the same again, and that check found no item in any of
+the three GDS files (run 016, 135 minutes, ``runs/016-antenna-strict.rst``).
 
 ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from a clean checkout
 of commit ``4444c1c`` (run 010, 84 minutes), and every step passed with both

@@ -395,6 +395,10 @@ Records
   ``record`` passing at both levels and for the ECO, every recorded figure
   and the routed pictures equal to the committed ones, and the ECO's added-cell count
   unchanged.
+- ``016-antenna-strict.rst``: the stricter antenna check of the three
+  finished GDS files, first by hand on run 015's and then inside a plain
+  ``make signoff`` that again reproduced every recorded figure, with the
+  routing check's tile times and the ECO's added-cell count tried again.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -137,8 +137,8 @@ def read_report(path):
     if total:
         print("FAIL antenna-strict: %s: %d items in %s" % (cell, total, path))
         return 1
-    print("PASS antenna-strict: %s: 0 items in %d categories"
-          % (cell, len(categories)))
+    print("PASS antenna-strict: %s: 0 items in %d categories in %s"
+          % (cell, len(categories), path))
     return 0
 
 

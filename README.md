@@ -60,7 +60,9 @@ make signoff: OPEN
   code of `fcabb7b`, the commit that ran; later commits change only
   documents, except `5d0cae4`, which makes the ECO's start copy wait for
   the core's views (a plain `make metal-eco` from an empty build folder
-  stopped on the missing core GDS before).
+  stopped on the missing core GDS before), and `428f500`, which adds the
+  stricter antenna check to `make signoff` and its bad-layout case to CI
+  without changing a layout.
 - Release check: a plain `make signoff` from a clean checkout of commit
   `7e41906`, with an empty build folder, on version 1.6d of the sign-off
   command, gave the same three lines with sign-off's `record` check passing
@@ -69,6 +71,11 @@ make signoff: OPEN
   that it draws equal to the committed ones byte for byte, and the ECO's
   `cells_added` was still 2 (run 015,
   `runs/015-release-check-1.2.rst`, 128 minutes).
+- A stricter antenna check, which takes no net as protected by a diode
+  that only a higher metal joins, found no item in the core, the 1.1 top or
+  the ECO's top. A plain `make signoff` of commit `428f500`, which adds it,
+  gave the same three lines again with `record` passing for all three
+  (run 016, `runs/016-antenna-strict.rst`, 135 minutes).
 
 ## Release 1.1
 
@@ -129,7 +136,8 @@ sign-off RTL check name their bits alike (review finding C2).
 Figures come from run 012 (`runs/012-release-1.1.rst`), one `make signoff`
 from a clean checkout of commit `80d9be4`. Run 014 (release 1.2, commit
 `fcabb7b`) gave the same figure in every row, for both levels of 1.1 and for
-the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
+the top after the ECO, and runs 015 and 016 (commits `7e41906` and
+`428f500`) reproduced the recorded figures again. Those of release 1.0 are in `runs/010-closure.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -145,7 +153,7 @@ the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
 | channels between partitions | <= 40 um | 40 um | floorplan check, run 012 |
 | keep-out, 300 um south-west | nothing below TopMetal1 | clean | floorplan check, run 012 |
 | cells | about 18,000 a core, 11,000 top | 30,262 a core, 7,565 top (synthesis) | run 012 |
-| DRC, LVS, antenna | clean | clean at both levels | run 012 |
+| DRC, LVS, antenna | clean | clean at both levels; the stricter antenna check finds no item in the core, the 1.1 top or the ECO | run 012; antenna check run 016 |
 | flat timing across the hierarchy, `func` and `shift` | slack >= 0 | `func` +0.236 ns setup (slow), +0.105 ns hold (fast); `shift` +4.739 ns and +0.105 ns | `make flat-timing`, run 012 |
 | mutants caught | 85% all, 70% control | core 93.3% and 85%, top 90% and 80% | run 012 |
 | line and branch coverage | 90% | core 99.8% and 99.0%, top 99.7% and 98.8% | run 012 |
@@ -157,7 +165,8 @@ the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
   check counts the two spare `REVISION` tie cells as added (listed as a
   `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
   Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
-  (`--only frozen,goals`) and in the whole run 015 of commit `7e41906`:
+  (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
+  run 015's build alone, and in the whole run 016 of commit `428f500`:
   `frozen` passed and `cells_added` was still 2.
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
@@ -165,9 +174,15 @@ the top after the ECO. Those of release 1.0 are in `runs/010-closure.rst`.
 - The bench reads `STATUS.input_pending` at points where the interface fixes
   its value, so a bit that rises one `clk` cycle late is not caught (a
   hand-injected fault that drops the pointer comparison survives).
-- Sign-off's routing check of the top spends 19 to 22 minutes (run 014) and
-  20 to 27 minutes (run 015) on each of its two tiles against a 30-minute
-  time-out; a run beside another whole run timed out.
+- Sign-off's routing check of the top spends 19 to 22 minutes (run 014),
+  20 to 27 minutes (run 015) and 22 to 26 minutes (run 016) on each of its
+  two tiles against a 30-minute time-out; a run beside another whole run
+  timed out.
+- The stricter antenna check holds every net to the ratio limit of 200 and
+  reads only the GDS files; it is the project's own check and does not
+  replace sign-off's `antenna`. It takes about 52 minutes a top, beside the
+  ECO's sign-off in `make signoff`, and is not in CI, which runs only its
+  bad-layout case.
 
 - A core is 30,262 cells against the requirements' estimate of 18,000; the
   plan is corrected in `doc/specification.rst`. LANES stays 12, since the
@@ -247,6 +262,7 @@ beside the others.
 | `make decap-missing` | the core's finishing stage on a layout without decap, which must stop |
 | `make survivor-proofs survivor-proofs-broken` | the equivalence proof of a surviving mutant, and the same proof on a change that must fail |
 | `make views` | collects the hand-off views into `build/views/` |
+| `make antenna-strict antenna-strict-bad` | the stricter antenna check of the three finished GDS files (about 50 minutes), and the same check on a small layout that must fail it |
 
 `build/` is a scratch folder and may be a link to a larger disk.
 `make signoff SIGNOFF_RECORD=--record` writes the run's figures to
@@ -259,8 +275,10 @@ The project needs the `signoff` command, which is the sign-off: only its
 `$PDK_ROOT` and Python 3 with numpy. Synthesis, place and route, simulation
 and equivalence run on four installed tools, whose versions and steps are in
 `tools/README.rst`. Of the open tools, `make signoff` runs OpenROAD for the
-layout pictures, KLayout's Python module for the GDS merge and the ECO's comparison of the core, and ngspice with
-the kit's models for the decap cells' capacitance. Yosys and
+layout pictures, KLayout's Python module for the GDS merge and the ECO's
+comparison of the core, KLayout for a stricter copy of the kit's antenna
+deck (`doc/signoff.rst`, "Stricter antenna check"), and ngspice with the
+kit's models for the decap cells' capacitance. Yosys and
 Verilator are not run by the project; the sign-off command brings its own.
 
 ## Documents
