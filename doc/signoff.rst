@@ -212,7 +212,11 @@ must fail.
 
 The frozen check counts the two spare ``REVISION`` tie cells that the change
 uses as added, although both stand in the start DEF at the same places and
-its ``base_layers`` item passes. They had no connection there. This is listed
+its ``base_layers`` item passes. They had no connection there. In the
+netlists that the frozen check writes for its comparison, they stand with an
+empty port list in the start and connected in the final, and they are the
+only two cells that change so (run 016's build, checked with
+``--only frozen,goals``). This is listed
 in ``signoff/pending`` as a fault of the command, and
 ``make eco-cells-unchanged`` stands in for the goal: it compares the
 components of the start and final DEF by name, cell and place.

@@ -166,8 +166,12 @@ the top after the ECO, and runs 015 and 016 (commits `7e41906` and
   `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
   Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
   (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
-  run 015's build alone, and in the whole run 016 of commit `428f500`:
-  `frozen` passed and `cells_added` was still 2.
+  run 015's build alone, in the whole run 016 of commit `428f500`, and on
+  run 016's build alone: `frozen` passed and `cells_added` was still 2. In
+  the netlists that the frozen check writes, the two tie cells are the only
+  cells that go from an empty port list in the start to a connection in the
+  final (174,307 empty in the start, 174,305 in the final), which matches
+  the count.
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
