@@ -1,6 +1,12 @@
 include = "signoff/ldpc_top.limits.toml"
 design = "design.json"
 
+# TIME-OUTS
+# Each tool's time-out doubled: each of the routing check's two tiles of the
+# top took 19 to 27 minutes in runs 014 to 016, against a 30-minute time-out,
+# and one timed out in a run beside another whole run.
+patience = 2
+
 [vars]
 flow = "build/flow"                  # the flow's build folder (make FLOW_BUILD)
 
