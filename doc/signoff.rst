@@ -274,6 +274,9 @@ passing for all three configurations, and the same figures and routed pictures
 A plain ``make signoff`` of commit ``428f500``, which adds the stricter
 antenna check, gave the same again, and that check found no item in any of
 the three GDS files (run 016, 135 minutes, ``runs/016-antenna-strict.rst``).
+A plain ``make signoff`` of commit ``216c4ce``, which doubles the top
+configurations' time-outs (``patience = 2``), gave the same lines, figures
+and pictures again (run 017, 121 minutes, ``runs/017-time-outs.rst``).
 
 ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from a clean checkout
 of commit ``4444c1c`` (run 010, 84 minutes), and every step passed with both

@@ -399,6 +399,10 @@ Records
   finished GDS files, first by hand on run 015's and then inside a plain
   ``make signoff`` that again reproduced every recorded figure, with the
   routing check's tile times and the ECO's added-cell count tried again.
+- ``017-time-outs.rst``: the top configurations' doubled time-outs, the
+  ECO's added-cell count tried again with the cells that the count takes,
+  and a plain ``make signoff`` that again reproduced every recorded figure,
+  with the routing check's tile times at both levels.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -62,7 +62,8 @@ make signoff: OPEN
   the core's views (a plain `make metal-eco` from an empty build folder
   stopped on the missing core GDS before), and `428f500`, which adds the
   stricter antenna check to `make signoff` and its bad-layout case to CI
-  without changing a layout.
+  without changing a layout, and `216c4ce`, which doubles the time-outs of
+  the top's two sign-off configurations.
 - Release check: a plain `make signoff` from a clean checkout of commit
   `7e41906`, with an empty build folder, on version 1.6d of the sign-off
   command, gave the same three lines with sign-off's `record` check passing
@@ -76,6 +77,11 @@ make signoff: OPEN
   the ECO's top. A plain `make signoff` of commit `428f500`, which adds it,
   gave the same three lines again with `record` passing for all three
   (run 016, `runs/016-antenna-strict.rst`, 135 minutes).
+- A plain `make signoff` of commit `216c4ce`, which doubles the top
+  configurations' time-outs, gave the same three lines, `record` passing
+  for all three, the same DEF files, netlists and pictures, and GDS files
+  that differ only in their dates (run 017, `runs/017-time-outs.rst`, 121
+  minutes).
 
 ## Release 1.1
 
@@ -136,8 +142,8 @@ sign-off RTL check name their bits alike (review finding C2).
 Figures come from run 012 (`runs/012-release-1.1.rst`), one `make signoff`
 from a clean checkout of commit `80d9be4`. Run 014 (release 1.2, commit
 `fcabb7b`) gave the same figure in every row, for both levels of 1.1 and for
-the top after the ECO, and runs 015 and 016 (commits `7e41906` and
-`428f500`) reproduced the recorded figures again. Those of release 1.0 are in `runs/010-closure.rst`.
+the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
+`428f500` and `216c4ce`) reproduced the recorded figures again. Those of release 1.0 are in `runs/010-closure.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -166,8 +172,8 @@ the top after the ECO, and runs 015 and 016 (commits `7e41906` and
   `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
   Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
   (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
-  run 015's build alone, in the whole run 016 of commit `428f500`, and on
-  run 016's build alone: `frozen` passed and `cells_added` was still 2. In
+  run 015's build alone, in the whole run 016 of commit `428f500`, on
+  run 016's build alone, and in the whole run 017 of commit `216c4ce`: `frozen` passed and `cells_added` was still 2. In
   the netlists that the frozen check writes, the two tie cells are the only
   cells that go from an empty port list in the start to a connection in the
   final (174,307 empty in the start, 174,305 in the final), which matches
@@ -179,9 +185,12 @@ the top after the ECO, and runs 015 and 016 (commits `7e41906` and
   its value, so a bit that rises one `clk` cycle late is not caught (a
   hand-injected fault that drops the pointer comparison survives).
 - Sign-off's routing check of the top spends 19 to 22 minutes (run 014),
-  20 to 27 minutes (run 015) and 22 to 26 minutes (run 016) on each of its
-  two tiles against a 30-minute time-out; a run beside another whole run
-  timed out.
+  20 to 27 minutes (run 015), 22 to 26 minutes (run 016) and 18 to 26
+  minutes (run 017) on each of its two tiles, against a 30-minute time-out
+  that a run beside another whole run once reached. Since commit `216c4ce`
+  the top's two configurations set `patience = 2`, which doubles each
+  time-out; no tile has yet needed the longer time, and the tool does not
+  print the value, so the setting is seen only to change no result.
 - The stricter antenna check holds every net to the ratio limit of 200 and
   reads only the GDS files; it is the project's own check and does not
   replace sign-off's `antenna`. It takes about 52 minutes a top, beside the
