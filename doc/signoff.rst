@@ -221,6 +221,14 @@ in ``signoff/pending`` as a fault of the command, and
 ``make eco-cells-unchanged`` stands in for the goal: it compares the
 components of the start and final DEF by name, cell and place.
 
+The frozen table takes an ``except`` list of changes that it is to pass
+over. A trial copy of the ECO configuration (on run 017's build, with
+``--only frozen,goals``, not committed) named the two tie cells there, and
+``frozen`` then failed with "2 frozen.except names that match no change":
+the check's own items find no change in these cells while its
+``cells_added`` figure counts them. The project's configuration therefore
+has no ``except`` entry.
+
 Hand-off views
 --------------
 

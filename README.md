@@ -173,11 +173,15 @@ the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
   Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
   (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
   run 015's build alone, in the whole run 016 of commit `428f500`, on
-  run 016's build alone, and in the whole run 017 of commit `216c4ce`: `frozen` passed and `cells_added` was still 2. In
-  the netlists that the frozen check writes, the two tie cells are the only
-  cells that go from an empty port list in the start to a connection in the
-  final (174,307 empty in the start, 174,305 in the final), which matches
-  the count.
+  run 016's build alone, and in the whole run 017 of commit `216c4ce`:
+  `frozen` passed and `cells_added` was still 2. In the netlists that the
+  frozen check writes, the two tie cells are the only cells that go from an
+  empty port list in the start to a connection in the final (174,307 empty
+  in the start, 174,305 in the final), which matches the count. A trial
+  `except` entry in the `[frozen]` table naming the two cells (on run 017's
+  build, not committed) made `frozen` fail with "names that match no
+  change": the check's items see no change in these cells while its figure
+  counts them, so the configuration gives them no such entry.
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
