@@ -229,6 +229,14 @@ the check's own items find no change in these cells while its
 ``cells_added`` figure counts them. The project's configuration therefore
 has no ``except`` entry.
 
+The help's example gives the start as a database. Two trials on run 017's
+build with ``--only frozen,goals`` (not committed) gave it so. The check's
+reader refused the flow's own saved database of the start ("incompatible
+database schema revision 0.139 > 0.129"), so ``frozen`` ended in an error. A
+database that the open OpenROAD wrote from the start DEF was read, and
+``frozen`` passed with ``cells_added`` at 2 again. The configuration keeps
+the start DEF.
+
 Hand-off views
 --------------
 

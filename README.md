@@ -181,7 +181,12 @@ the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
   `except` entry in the `[frozen]` table naming the two cells (on run 017's
   build, not committed) made `frozen` fail with "names that match no
   change": the check's items see no change in these cells while its figure
-  counts them, so the configuration gives them no such entry.
+  counts them, so the configuration gives them no such entry. Given the
+  start as a database in place of the DEF (on run 017's build, not
+  committed), the check's reader refuses the flow's own saved database
+  (schema revision 0.139 against 0.129), and a database that the open
+  OpenROAD writes from the start DEF gives `frozen` passing and
+  `cells_added` 2 again, so the configuration keeps the DEF.
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
