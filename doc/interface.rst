@@ -293,6 +293,14 @@ release, and the bit then stays 0 until the next beat is accepted at
 ``s_axis``. ``axil_rst_n`` does not change the bit. Like the other ``STATUS``
 bits, it lives in ``clk`` and is read as synchronous data.
 
+A beat reaches the read side through the write pointer's two-stage
+synchronizer. Clock edges are counted from the first ``clk`` edge that comes
+at least a flop's setup time after the ``dmd_clk`` edge that took the beat.
+The bit is then 1 for every read accepted from the third such edge up to and
+including the edge at which the frame assembler takes the beat, which is the
+fourth at the earliest. A beat that finds the read side empty therefore shows
+in a read accepted at the third edge even when the assembler takes it at once.
+
 The events are taken in ``clk``. Frame done is the acceptance of a frame's
 last output beat, and parity failure is the same beat of a frame whose parity
 is bad. Frame dropped is the end of a dropped frame at the input. The counters

@@ -208,7 +208,9 @@ holds a ``[frozen]`` table against the start DEF that keeps the base layers,
 ports, pins, outline and clock tree. Its goals are ``cells_added``,
 ``cells_removed`` and ``cells_moved`` at 0, and ``nets_rerouted`` is
 reported. A fault moves one cell of the final DEF, which the frozen check
-must fail.
+must fail. A second fault makes ``STATUS.input_pending`` of the patched copy
+ignore the FIFO's words, so that the bit rises one ``clk`` cycle late, which
+the bench must fail.
 
 The frozen check counts the two spare ``REVISION`` tie cells that the change
 uses as added, although both stand in the start DEF at the same places and

@@ -431,7 +431,8 @@ a copy, like the RTL change. The patch changes the following:
   expects bit 9 at 0, because the input has then been idle for 300
   ``dmd_clk`` cycles and the frame's core takes every beat that waits.
 - ``STATUS`` is read during each reset of one domain and just after it,
-  which covers finding P4 of the design review, and while the input stalls.
+  which covers finding P4 of the design review, while the input stalls, and
+  at the third ``clk`` edge after single beats.
 
 Reads around a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -479,9 +480,9 @@ this reset because ``input_pending`` has no known value while beats flow.
 Reads while the input stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While frames stream freely the bench does not check the bit, because the
-interface note gives no delay from an accepted beat to ``input_pending``. It
-checks the bit where its value is certain:
+While frames stream freely the bench does not check the bit, because its
+value then depends on when the frame assembler takes each beat. It checks
+the bit where its value is certain:
 
 - In ``backpressure``, after each of the two stalls has lasted 300
   ``dmd_clk`` cycles, the FIFO is full and bit 9 must read 1. In
@@ -495,15 +496,34 @@ checks the bit where its value is certain:
   on. This takes the FIFO's 32 beats as words apart from the held beat, as
   the interface note describes them.
 
+Reads as single beats arrive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note has the bit at 1 for a read accepted at the third ``clk``
+edge after the ``dmd_clk`` edge that took a beat, counting from the first
+``clk`` edge at least a flop's setup time later. In ``registers`` the first
+frame after the settings are written is let in one beat at a time, for 24
+beats. Before each beat ``STATUS`` is read, and only a beat that finds bit 9
+at 0 is judged. The bench takes the first ``clk`` edge at least 1 ns after
+the beat, and if that edge is also an ``axil_clk`` edge it offers a
+``STATUS`` read half a ``clk`` cycle later, so that the read is accepted at
+the third edge. Bit 9 must read 1. A read accepted at another edge, or fewer
+than 8 judged beats, fails the run as a bench error. In a run of
+``make eco-bench`` 16 of the 24 beats were judged (the other 8 had a first
+edge that was not an ``axil_clk`` edge), and ``registers`` grew from 67.7 to
+71.0 us of simulated time.
+
 Hand injection
 ~~~~~~~~~~~~~~
 
 We injected each change below into a copy of the patched RTL and ran the
-ten runs in the simulator. The unchanged patched RTL passes every run. In
-sign-off's bench check, the release 1.1 RTL with the release 1.2 bench fails
-five runs: ``registers``,
+ten runs through sign-off's bench check (``--only lock,design,bench`` with
+the copy's design file), with the reads at the third edge in the bench. The
+unchanged patched RTL passes every run. In sign-off's bench check, the
+release 1.1 RTL with the release 1.2 bench fails five runs: ``registers``,
 ``settings`` and ``reset_clk`` on ``REVISION``, and ``backpressure`` and
-``workload`` on bit 9 at the stalls.
+``workload`` on bit 9 at the stalls (a run before the reads at the third
+edge were added).
 
 .. list-table::
    :header-rows: 1
@@ -514,26 +534,28 @@ five runs: ``registers``,
      - ``backpressure`` and ``reset_dmd``: the read during ``dmd_rst_n``
        gives 1
    * - ``||`` made ``&&``
-     - ``workload``: 0 with 3 of 35 beats in
+     - ``registers``: 0 at the third edge, and ``workload``: 0 with 3 of 35
+       beats in
    * - ``|| beat_valid`` dropped
      - ``workload``: 0 with 3 of 35 beats in
    * - ``!read_empty ||`` dropped
-     - none, see below
+     - ``registers``: 0 at the third edge after a lone beat
    * - ``!read_flush`` inverted
-     - ``backpressure``, ``reset_dmd`` and ``workload``
+     - ``backpressure``, ``registers``, ``reset_dmd`` and ``workload``
    * - ``!read_empty`` inverted
      - ``rate12``, ``rate23``, ``rate45``, ``settings``, ``registers`` and
        ``workload``: the idle reads give 1
    * - ``input_pending`` tied to 0
-     - ``backpressure`` and ``workload``
+     - ``backpressure``, ``registers`` and ``workload``
    * - ``input_pending`` tied to 1
      - every run but ``malformed``
    * - ``STATUS`` bit 9 taken from ``frame_open``
-     - ``backpressure``, ``settings`` and ``registers``
+     - ``backpressure``, ``settings`` and ``registers`` (no beat finds bit
+       9 at 0, so none is judged, a bench error)
    * - ``input_pending`` moved to ``STATUS`` bit 10
-     - ``backpressure`` and ``workload``
+     - ``backpressure``, ``registers`` and ``workload``
    * - ``STATUS`` bit 9 tied to 0
-     - ``backpressure`` and ``workload``
+     - ``backpressure``, ``registers`` and ``workload``
 
 With ``!read_flush &&`` dropped, both reads in ``reset_clk`` still give 0.
 The ``clk`` reset also clears the read side's copy of the write pointer, and
@@ -541,13 +563,16 @@ the write side has cleared its pointer before the release, so only a
 ``dmd_rst_n`` shows the fault. With ``!read_empty ||`` dropped, the bit
 shows only the held beat. A FIFO word with no held beat lasts one ``clk``
 cycle, because the held beat is loaded as soon as a word shows, so the bit
-rises one cycle late, which the interface note does not rule out.
+rises one cycle late. Only the reads at the third edge after single beats
+catch it, and every other run passes. The ECO's sign-off configuration
+plants this change as a fault, which its bench check must fail.
 
 Run time and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cycle counts change only in ``backpressure`` (17,955), ``reset_clk``
-(4,619) and ``reset_dmd`` (4,481). Sign-off's ``rtl_simulation_s`` was
+(4,619), ``reset_dmd`` (4,481) and, with the reads at the third edge,
+``registers`` (8,381). Sign-off's ``rtl_simulation_s`` was
 measured with the two benches run in turn at a machine load of about 6.
 
 .. list-table::
@@ -563,10 +588,12 @@ measured with the two benches run in turn at a machine load of about 6.
      - 23.7 s
      - 21.5 s
 
+In ``make signoff`` the ECO's configuration also runs sign-off's coverage,
+mutant and gate-level checks on the patched copy, and they passed in run 017
+(before the reads at the third edge were added).
+
 Not run:
 
-- Sign-off's mutant check on the patched RTL. The changes above were
-  injected by hand in the simulator, and sign-off's bench check ran only on
-  the unchanged patched RTL and on the release 1.1 RTL.
-- Gate-level simulation of the patched top.
+- The run times above were not measured again after the reads at the third
+  edge were added.
 - A ``rst_n`` short enough to end before the write side clears its pointer.

@@ -9,7 +9,31 @@
  
      localparam int EVENT_DONE    = 1;
      localparam int EVENT_DROPPED = 2;
-@@ -440,6 +440,8 @@
+@@ -138,6 +138,7 @@
+     longint axil_cycle;
+     longint dmd_cycle;
+     bit     axil_edge;      // the latest clk edge was also a rising axil_clk edge
++    realtime clk_rise_time; // the latest rising clk edge
+ 
+     initial begin
+         if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+@@ -148,6 +149,7 @@
+         axil_edge = 1'b0;
+         clk_cycle = 0;
+         axil_cycle = 0;
++        clk_rise_time = 0.0;
+         forever begin
+             #(clk_period_ns / 2.0);
+             clk_cycle++;
+@@ -155,6 +157,7 @@
+             if (axil_edge) begin
+                 axil_cycle++;
+             end
++            clk_rise_time = $realtime;
+             clk = 1'b1;
+             axil_clk = axil_edge;
+             #(clk_period_ns / 2.0);
+@@ -440,6 +443,8 @@
      logic [35:0] source_beat;
      int          source_transfer;
      bit          input_blocked;      // CTRL.enable is 0, so no beat may be taken
@@ -18,7 +42,7 @@
  
      // Input frame tracking, as the frame rules of the input stream define it
      typedef enum int {INPUT_IDLE, INPUT_FRAME, INPUT_DISCARD} input_state_t;
-@@ -519,11 +521,15 @@
+@@ -519,11 +524,15 @@
      endfunction
  
      always @(posedge dmd_clk) begin
@@ -34,7 +58,7 @@
              input_beat_taken(source_beat, source_transfer);
          end
          if (!source_presenting && !source_pause && source_queue.size() > 0) begin
-@@ -700,6 +706,8 @@
+@@ -700,6 +709,8 @@
      // the design's flip-flops at that edge.
      localparam realtime DRIVE_DELAY = 1.0;
  
@@ -43,7 +67,7 @@
      // Order 0 offers address and data together, 1 the address first, 2 the data first.
      task automatic reg_write(input logic [7:0] address, input logic [31:0] data,
                               input int order = 0, input logic [3:0] strobe = 4'hF);
-@@ -785,6 +793,7 @@
+@@ -785,6 +796,7 @@
              @(posedge axil_clk);
          end while (!s_axil_arready);
          accepted = axil_cycle;
@@ -51,7 +75,7 @@
          #(DRIVE_DELAY);
          s_axil_arvalid = 1'b0;
          do begin
-@@ -900,6 +909,93 @@
+@@ -900,6 +912,173 @@
          endcase
      endtask
  
@@ -142,10 +166,90 @@
 +        end
 +    endtask
 +
++    // Lets the first beats of a frame in one at a time, each after STATUS has
++    // shown the read side empty, and reads STATUS so that the read is accepted
++    // at the third clk edge after the beat. Edges are counted from the first
++    // clk edge at least SETUP_MARGIN after the dmd_clk edge that took the
++    // beat. Only a beat whose third edge is also an axil_clk edge is judged.
++    localparam int      RISE_BEATS = 24;
++    localparam int      RISE_JUDGED_MIN = 8;
++    localparam realtime SETUP_MARGIN = 1.0;
++
++    task automatic check_pending_rise(input string what);
++        logic [31:0] data;
++        longint accepted;
++        longint expected;
++        realtime released;
++        realtime taken;
++        realtime first_edge;
++        bit first_on_axil;
++        bit empty;
++        int waited;
++        int judged;
++        judged = 0;
++        for (int beat = 0; beat < RISE_BEATS; beat++) begin
++            reg_read(REG_STATUS, data);
++            empty = !data[9];
++
++            // one beat offered
++            @(negedge dmd_clk);
++            source_pause = 1'b0;
++            released = $realtime;
++            @(posedge dmd_clk);
++            @(negedge dmd_clk);
++            source_pause = 1'b1;
++
++            // The beat is looked for at falling clk edges, so the latest rising
++            // edge is either the first at or after it or the one before it.
++            waited = 0;
++            do begin
++                @(negedge clk);
++                waited++;
++            end while (beat_taken_time <= released && waited < 400);
++            if (beat_taken_time <= released) begin
++                fail({"bench error: a beat let in ", what, " was not taken"});
++                return;
++            end
++            taken = beat_taken_time;
++            first_edge = clk_rise_time;
++            first_on_axil = axil_edge;
++            if (first_edge < taken) begin
++                first_edge += clk_period_ns;
++                first_on_axil = !first_on_axil;
++            end
++
++            // The read is offered half a clk cycle after the first edge, so the
++            // next axil_clk edge is the third.
++            if (empty && first_on_axil && first_edge - taken >= SETUP_MARGIN) begin
++                if (first_edge > $realtime) begin
++                    @(negedge clk);
++                end
++                expected = axil_cycle + 1;
++                reg_read_timed(REG_STATUS, data, accepted, 1'b1);
++                if (accepted != expected) begin
++                    fail($sformatf("bench error: the STATUS read %s was accepted at axil_clk edge %0d, not %0d",
++                        what, accepted, expected));
++                end else begin
++                    judged++;
++                    if (!data[9]) begin
++                        fail($sformatf("STATUS %s: reads %h at the third clk edge after the beat taken at %0.3f ns, input_pending expected 1",
++                            what, data, taken));
++                    end
++                end
++            end
++            wait_clk(6);
++        end
++        $display("input_pending judged at the third clk edge for %0d of %0d beats %s", judged, RISE_BEATS, what);
++        if (judged < RISE_JUDGED_MIN) begin
++            fail($sformatf("bench error: input_pending judged for %0d beats %s, fewer than %0d",
++                judged, what, RISE_JUDGED_MIN));
++        end
++    endtask
++
      // RUN: ONE RATE
      // The second v3-error frame goes last, so that it queues behind the
      // first one and not behind a slow frame.
-@@ -923,7 +1019,7 @@
+@@ -923,7 +1102,7 @@
          end
          wait_drained();
          check_counters(name);
@@ -154,7 +258,7 @@
      endtask
  
      // RUN: BACK-PRESSURE
-@@ -975,8 +1071,9 @@
+@@ -975,8 +1154,9 @@
          // and stays there. A dmd_clk reset then drops it.
          transfer = send_frame(settings + 2, "i1o1e0");
          wait_input_stall(transfer, 0, "before the dmd_clk reset");
@@ -165,7 +269,7 @@
              begin
                  @(negedge dmd_rst_n);
                  flush_source();
-@@ -985,12 +1082,14 @@
+@@ -985,12 +1165,14 @@
                  end
                  input_state = INPUT_IDLE;
              end
@@ -180,7 +284,7 @@
          wait_drained();
          sink_ready_percent = 100;
          check_counters("backpressure");
-@@ -1101,9 +1200,14 @@
+@@ -1101,9 +1283,14 @@
  
          // An AXI4-Lite reset during the next frame, with a write address in
          // flight, leaves that frame's settings. A read is offered as the reset
@@ -196,7 +300,7 @@
          @(posedge axil_clk);
          #(DRIVE_DELAY);
          s_axil_awaddr = REG_IRQ_ENABLE;
-@@ -1120,9 +1224,11 @@
+@@ -1120,9 +1307,11 @@
                  if (data[4:0] != 5'd10) begin
                      fail($sformatf("MAX_ITER reads %0d right after the AXI4-Lite reset", data[4:0]));
                  end
@@ -208,7 +312,7 @@
          wait_beats_taken(transfer, 256);
          transfer = send_frame(settings + 1, "i10o1e1");
          wait_drained();
-@@ -1145,7 +1251,7 @@
+@@ -1145,7 +1334,7 @@
  
          // register file at rest
          check_reset_values("after reset");
@@ -217,7 +321,20 @@
          reg_check(REG_COUNT_CLEAR, 32'd0, '1, "COUNT_CLEAR");
          reg_check(REG_UNDEFINED, 32'd0, '1, "undefined address 0x30");
          reg_check(8'hFC, 32'd0, '1, "undefined address 0xFC");
-@@ -1197,7 +1303,7 @@
+@@ -1189,15 +1378,20 @@
+         // cores idle.
+         reg_write(REG_IRQ_ENABLE, 32'h7);
+         write_settings(1, 1, 1'b0);
++        source_pause = 1'b1;
+         first = send_frame(settings, "i1o1e0", 0);
+ 
++        // input_pending as single beats arrive
++        check_pending_rise("as the first frame's beats arrive");
++        source_pause = 1'b0;
++
+         // CTRL.enable cleared in a frame holds it at a beat boundary
+         wait_beats_taken(first, 60);
+         reg_write(REG_CTRL, 32'h0);
          wait_dmd(8);
          input_blocked = 1'b1;
          wait_dmd(300);
@@ -226,7 +343,7 @@
          input_blocked = 1'b0;
          reg_write(REG_CTRL, 32'h1);
  
-@@ -1280,7 +1386,7 @@
+@@ -1280,7 +1474,7 @@
          check_counters("drop cleared");
          reg_write(REG_COUNT_CLEAR, 32'h1);
          check_counters("after COUNT_CLEAR");
@@ -235,7 +352,7 @@
      endtask
  
      // RUN: RESET OF clk
-@@ -1304,13 +1410,14 @@
+@@ -1304,13 +1498,14 @@
          end
          transfer = send_frame(settings + 1, "i1o1e0");
          wait_beats_taken(transfer, 100);
@@ -252,7 +369,7 @@
              begin
                  @(negedge rst_n);
                  input_ignore = 1'b1;
-@@ -1323,16 +1430,17 @@
+@@ -1323,16 +1518,17 @@
                  expected_dropped = 0;
                  expected_parity_fails = 0;
                  expected_irq_status = 3'd0;
@@ -278,7 +395,7 @@
          reg_check(REG_REVISION, REVISION_VALUE, '1, "REVISION right after the clk reset");
          check_counters("right after the clk reset");
          reg_check(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE kept through the clk reset");
-@@ -1356,15 +1464,16 @@
+@@ -1356,15 +1552,16 @@
          end
          transfer = send_frame(settings + 2, "i1o1e0");
          wait_beats_taken(transfer, 100);
@@ -297,7 +414,7 @@
                  flush_source();
                  if (input_state == INPUT_FRAME) begin
                      drop_event();
-@@ -1377,6 +1486,7 @@
+@@ -1377,6 +1574,7 @@
                  @(posedge dmd_rst_n);
                  source_pause = 1'b0;
              end
@@ -305,7 +422,7 @@
          join
          sink_ready_percent = 60;
          wait_drained();
-@@ -1426,6 +1536,7 @@
+@@ -1426,6 +1624,7 @@
          int sustained [$];
          int measured [3];
          int stalled;
@@ -313,7 +430,7 @@
          longint quick [3];
          longint slow [3];
          longint per_iteration;
-@@ -1503,8 +1614,23 @@
+@@ -1503,8 +1702,23 @@
          // iteration so that it ends behind frame 8.
          wait_beats_taken(sustained[7], 100);
          reg_write(REG_MAX_ITER, 32'd1);
@@ -337,7 +454,7 @@
  
          // STATUS is polled until the frames are out, and every core must show busy.
          busy_seen = 4'd0;
-@@ -1563,7 +1689,7 @@
+@@ -1563,7 +1777,7 @@
          end
  
          check_counters("workload");
@@ -346,7 +463,7 @@
      endtask
  
      // MAIN SEQUENCE
-@@ -1599,6 +1725,9 @@
+@@ -1599,6 +1813,9 @@
          source_beat = '0;
          source_transfer = -1;
          input_blocked = 1'b0;

@@ -47,6 +47,14 @@ name = "moved_cell"
 build = "python3 tests/faults/move_cell.py build/flow/ldpc_top_eco/final.def"
 fails = "frozen"
 
+# STATUS.input_pending of the patched copy ignores the FIFO's words, so it
+# rises one clk cycle late, which the bench's read at the third clk edge after
+# a lone beat must fail.
+[[fault]]
+name = "late_input_pending"
+build = "python3 tests/faults/late_input_pending.py build/eco/src/rtl/ldpc_input_fifo.sv"
+fails = "bench"
+
 # CORNERS
 # Every corner times the kit's current cell Liberty, the one that synthesis,
 # the flow and flat timing read, in place of the flow platform's older copy.

@@ -190,9 +190,10 @@ the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
-- The bench reads `STATUS.input_pending` at points where the interface fixes
-  its value, so a bit that rises one `clk` cycle late is not caught (a
-  hand-injected fault that drops the pointer comparison survives).
+- The release 1.2 bench judges the rise of `STATUS.input_pending` on the
+  beats of one frame in `registers` alone (16 of 24 beats, those whose third
+  `clk` edge is an `axil_clk` edge). Elsewhere it reads the bit only where
+  the interface fixes its value for a long time.
 - Sign-off's routing check of the top spends 19 to 22 minutes (run 014),
   20 to 27 minutes (run 015), 22 to 26 minutes (run 016) and 18 to 26
   minutes (run 017) on each of its two tiles, against a 30-minute time-out
