@@ -295,6 +295,11 @@ the three GDS files (run 016, 135 minutes, ``runs/016-antenna-strict.rst``).
 A plain ``make signoff`` of commit ``216c4ce``, which doubles the top
 configurations' time-outs (``patience = 2``), gave the same lines, figures
 and pictures again (run 017, 121 minutes, ``runs/017-time-outs.rst``).
+A plain ``make signoff`` of commit ``929c344``, whose release 1.2 bench
+reads ``STATUS.input_pending`` at the edge where the interface note has it
+rise and whose ECO configuration plants a late bit as a fault, gave the same
+lines, figures and pictures again, with the ECO's ``faults`` check passing
+2 of 2 (run 018, 124 minutes, ``runs/018-input-pending.rst``).
 
 ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from a clean checkout
 of commit ``4444c1c`` (run 010, 84 minutes), and every step passed with both

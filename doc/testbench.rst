@@ -589,8 +589,9 @@ measured with the two benches run in turn at a machine load of about 6.
      - 21.5 s
 
 In ``make signoff`` the ECO's configuration also runs sign-off's coverage,
-mutant and gate-level checks on the patched copy, and they passed in run 017
-(before the reads at the third edge were added).
+mutant and gate-level checks on the patched copy. In run 018, with the reads
+at the third edge, they passed with run 017's mutant and coverage figures,
+and the gate-level runs of ``registers`` judged 16 beats as the RTL run did.
 
 Not run:
 

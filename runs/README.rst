@@ -403,6 +403,11 @@ Records
   ECO's added-cell count tried again with the cells that the count takes,
   and a plain ``make signoff`` that again reproduced every recorded figure,
   with the routing check's tile times at both levels.
+- ``018-input-pending.rst``: the rise of ``STATUS.input_pending`` given in
+  the interface note and read by the release 1.2 bench at its edge, which
+  catches a bit that rises one cycle late, planted as a fault in the ECO's
+  sign-off, and a plain ``make signoff`` that again reproduced every
+  recorded figure.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -82,6 +82,14 @@ make signoff: OPEN
   for all three, the same DEF files, netlists and pictures, and GDS files
   that differ only in their dates (run 017, `runs/017-time-outs.rst`, 121
   minutes).
+- The interface note gives the delay from an accepted beat to
+  `STATUS.input_pending`, and the release 1.2 bench reads the bit at that
+  edge after single beats, so a bit that rises one `clk` cycle late fails
+  `registers`. The ECO's configuration plants that fault for its bench
+  check. A plain `make signoff` of commit `929c344`, which adds both, gave
+  the same three lines, `record` passing for all three, the same DEF files,
+  netlists and pictures, and `faults` passing 2 of 2 for the ECO (run 018,
+  `runs/018-input-pending.rst`, 124 minutes).
 
 ## Release 1.1
 
@@ -142,8 +150,8 @@ sign-off RTL check name their bits alike (review finding C2).
 Figures come from run 012 (`runs/012-release-1.1.rst`), one `make signoff`
 from a clean checkout of commit `80d9be4`. Run 014 (release 1.2, commit
 `fcabb7b`) gave the same figure in every row, for both levels of 1.1 and for
-the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
-`428f500` and `216c4ce`) reproduced the recorded figures again. Those of release 1.0 are in `runs/010-closure.rst`.
+the top after the ECO, and runs 015 to 018 (commits `7e41906`,
+`428f500`, `216c4ce` and `929c344`) reproduced the recorded figures again. Those of release 1.0 are in `runs/010-closure.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -173,7 +181,8 @@ the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
   Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
   (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
   run 015's build alone, in the whole run 016 of commit `428f500`, on
-  run 016's build alone, and in the whole run 017 of commit `216c4ce`:
+  run 016's build alone, in the whole run 017 of commit `216c4ce`, on run
+  017's build alone, and in the whole run 018 of commit `929c344`:
   `frozen` passed and `cells_added` was still 2. In the netlists that the
   frozen check writes, the two tie cells are the only cells that go from an
   empty port list in the start to a connection in the final (174,307 empty
@@ -195,8 +204,8 @@ the top after the ECO, and runs 015, 016 and 017 (commits `7e41906`,
   `clk` edge is an `axil_clk` edge). Elsewhere it reads the bit only where
   the interface fixes its value for a long time.
 - Sign-off's routing check of the top spends 19 to 22 minutes (run 014),
-  20 to 27 minutes (run 015), 22 to 26 minutes (run 016) and 18 to 26
-  minutes (run 017) on each of its two tiles, against a 30-minute time-out
+  20 to 27 minutes (run 015), 22 to 26 minutes (run 016), 18 to 26
+  minutes (run 017) and 20 to 27 minutes (run 018) on each of its two tiles, against a 30-minute time-out
   that a run beside another whole run once reached. Since commit `216c4ce`
   the top's two configurations set `patience = 2`, which doubles each
   time-out; no tile has yet needed the longer time, and the tool does not
