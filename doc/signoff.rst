@@ -239,6 +239,11 @@ database that the open OpenROAD wrote from the start DEF was read, and
 ``frozen`` passed with ``cells_added`` at 2 again. The configuration keeps
 the start DEF.
 
+The count was tried once more on run 018's build with ``--only
+frozen,goals`` and signoff 1.6d, after the whole run 018: ``frozen`` passed
+5 of 5 items and ``cells_added`` was 2 (``runs/018-input-pending.rst``,
+"After the run").
+
 Hand-off views
 --------------
 

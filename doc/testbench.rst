@@ -573,7 +573,8 @@ Run time and what was not run
 The cycle counts change only in ``backpressure`` (17,955), ``reset_clk``
 (4,619), ``reset_dmd`` (4,481) and, with the reads at the third edge,
 ``registers`` (8,381). Sign-off's ``rtl_simulation_s`` was
-measured with the two benches run in turn at a machine load of about 6.
+measured with the two benches run in turn at a machine load of about 6,
+before the reads at the third edge were added.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +589,32 @@ measured with the two benches run in turn at a machine load of about 6.
      - 23.7 s
      - 21.5 s
 
+With the reads at the third edge, the two benches were run three times in
+turn through sign-off's bench check alone (``--only bench``) on run 018's
+build of commit ``929c344``, at machine loads of 0.4 to 2.6 with nothing
+else running. Each run passed 15 of 15 items with 1,342 and 3,390 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - first run
+     - second run
+     - third run
+   * - release 1.1 on its RTL
+     - 21.5 s
+     - 27.6 s
+     - 32.5 s
+   * - release 1.2 on the patched RTL
+     - 23.6 s
+     - 32.2 s
+     - 27.9 s
+
+The figure moves by a third between runs of the same bench on a quiet
+machine, so the 394 cycles that the reads at the third edge add to
+``registers`` cannot be told apart from that spread. Every run stays under
+the 40 s aim.
+
 In ``make signoff`` the ECO's configuration also runs sign-off's coverage,
 mutant and gate-level checks on the patched copy. In run 018, with the reads
 at the third edge, they passed with run 017's mutant and coverage figures,
@@ -595,6 +622,4 @@ and the gate-level runs of ``registers`` judged 16 beats as the RTL run did.
 
 Not run:
 
-- The run times above were not measured again after the reads at the third
-  edge were added.
 - A ``rst_n`` short enough to end before the write side clears its pointer.

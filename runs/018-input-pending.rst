@@ -104,6 +104,20 @@ What did not run
 
 - No layout changed, so no ECO round and no ``--record`` run followed.
 - The bench's RTL run times in ``doc/testbench.rst`` were not measured
-  again.
+  again in this run; they were measured afterwards (below).
 - CI's steps ran separately, on a clean clone of the commit that records
   this run.
+
+After the run
+-------------
+
+On run 018's build, with signoff 1.6d (the same version and help files):
+
+- The ECO's added-cell count was tried again with ``--only frozen,goals``
+  and its own ``--out``: ``frozen`` passed 5 of 5 items (34 s) and
+  ``cells_added`` was 2, so the ``tool:`` row stays.
+- Sign-off's bench check alone (``--only bench``) ran three times for each
+  top configuration in turn, at machine loads of 0.4 to 2.6. Every run
+  passed 15 of 15 items with 1,342 and 3,390 cycles. ``rtl_simulation_s``
+  was 21.5, 27.6 and 32.5 s for release 1.1 and 23.6, 32.2 and 27.9 s for
+  release 1.2 (``doc/testbench.rst``, "Run time and what was not run").

@@ -407,7 +407,8 @@ Records
   the interface note and read by the release 1.2 bench at its edge, which
   catches a bit that rises one cycle late, planted as a fault in the ECO's
   sign-off, and a plain ``make signoff`` that again reproduced every
-  recorded figure.
+  recorded figure; after it, the ECO's added-cell count tried again and the
+  bench's run times measured on its build.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -182,7 +182,8 @@ the top after the ECO, and runs 015 to 018 (commits `7e41906`,
   (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
   run 015's build alone, in the whole run 016 of commit `428f500`, on
   run 016's build alone, in the whole run 017 of commit `216c4ce`, on run
-  017's build alone, and in the whole run 018 of commit `929c344`:
+  017's build alone, in the whole run 018 of commit `929c344`, and on
+  run 018's build alone:
   `frozen` passed and `cells_added` was still 2. In the netlists that the
   frozen check writes, the two tie cells are the only cells that go from an
   empty port list in the start to a connection in the final (174,307 empty
@@ -261,8 +262,11 @@ the top after the ECO, and runs 015 to 018 (commits `7e41906`,
   short of real tracks); detailed routing is clean.
 - The AR4JA permutation figures were typed in from one public transcription
   of the Blue Book's tables; no second source for M = 128 to 512 was found.
-- The bench's ten runs take 31 to 35 s of CPU on a quiet machine and about
-  40 s under heavy load, against the 40 s aim.
+- The bench's ten runs took 31 to 35 s of CPU on a quiet machine and about
+  40 s under heavy load at release 1.0, against the 40 s aim. The release
+  1.1 and 1.2 benches, run three times each on run 018's build at loads
+  under 3, took 21.5 to 32.5 s, a spread of a third between runs of the
+  same bench (`doc/testbench.rst`).
 - One-bit register arrays that the RTL writes one element at a time still
   pair correctly in the RTL check; one assigned as a whole would break the
   check's naming again.
