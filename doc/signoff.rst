@@ -241,8 +241,31 @@ the start DEF.
 
 The count was tried once more on run 018's build with ``--only
 frozen,goals`` and signoff 1.6d, after the whole run 018: ``frozen`` passed
-5 of 5 items and ``cells_added`` was 2 (``runs/018-input-pending.rst``,
-"After the run").
+5 of 5 items and ``cells_added`` was 2. Three trial copies of that build's
+start DEF, given as the final layout (not committed), then took the ECO out
+of the question:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final layout
+     - ``frozen``
+     - figures
+   * - the start DEF with a comment line added
+     - 5 of 5 passed
+     - all 0
+   * - the start DEF with one net added that joins only
+       ``spare_revision_0``'s output
+     - 5 of 5 passed
+     - ``cells_added`` 1, ``nets_rerouted`` 0
+   * - the start DEF with ``REVISION`` bit 2's tie cell taken off its net
+     - 5 of 5 passed
+     - ``cells_removed`` 1, ``nets_rerouted`` 0
+
+No component changed in any of them. The count takes a placed cell with no
+connection as absent, so a spare cell whose pins are all open in the start
+counts as added when a metal-only change connects it
+(``runs/018-input-pending.rst``, "After the run").
 
 Hand-off views
 --------------

@@ -116,6 +116,12 @@ On run 018's build, with signoff 1.6d (the same version and help files):
 - The ECO's added-cell count was tried again with ``--only frozen,goals``
   and its own ``--out``: ``frozen`` passed 5 of 5 items (34 s) and
   ``cells_added`` was 2, so the ``tool:`` row stays.
+- Three trial copies of the start DEF, each given as the final layout
+  (``-D flow=`` a scratch folder, ``--only frozen,goals``, not committed):
+  with a comment line added, every figure was 0; with one net added that
+  joins only ``spare_revision_0``'s output, ``cells_added`` was 1; with
+  ``REVISION`` bit 2's tie cell taken off its net, ``cells_removed`` was 1.
+  ``frozen`` passed 5 of 5 items and ``nets_rerouted`` was 0 in all three.
 - Sign-off's bench check alone (``--only bench``) ran three times for each
   top configuration in turn, at machine loads of 0.4 to 2.6. Every run
   passed 15 of 15 items with 1,342 and 3,390 cycles. ``rtl_simulation_s``

@@ -196,7 +196,12 @@ the top after the ECO, and runs 015 to 018 (commits `7e41906`,
   committed), the check's reader refuses the flow's own saved database
   (schema revision 0.139 against 0.129), and a database that the open
   OpenROAD writes from the start DEF gives `frozen` passing and
-  `cells_added` 2 again, so the configuration keeps the DEF.
+  `cells_added` 2 again, so the configuration keeps the DEF. Trial copies
+  of run 018's start DEF given as the final layout (not committed) show
+  the cause without the ECO: one net added on `spare_revision_0`'s output
+  alone gives `cells_added` 1, and `REVISION` bit 2's tie cell taken off its
+  net gives `cells_removed` 1, with no component changed and `frozen`
+  passing (`doc/signoff.rst`, "Release 1.2 ECO").
 - The ECO's edits name nets of the 1.1 top by the names that synthesis gave
   them. The stage checks each one's driver first, so a 1.1 build that names
   them otherwise stops the stage rather than wiring it wrongly.
