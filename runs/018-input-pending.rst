@@ -115,7 +115,9 @@ On run 018's build, with signoff 1.6d (the same version and help files):
 
 - The ECO's added-cell count was tried again with ``--only frozen,goals``
   and its own ``--out``: ``frozen`` passed 5 of 5 items (34 s) and
-  ``cells_added`` was 2, so the ``tool:`` row stays.
+  ``cells_added`` was 2, so the ``tool:`` row stays. Tried once more on
+  2026-12-23, with the command and its help files unchanged since that run:
+  ``frozen`` passed 5 of 5 items (35 s) and ``cells_added`` was 2 again.
 - Three trial copies of the start DEF, each given as the final layout
   (``-D flow=`` a scratch folder, ``--only frozen,goals``, not committed):
   with a comment line added, every figure was 0; with one net added that
