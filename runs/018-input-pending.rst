@@ -118,6 +118,9 @@ On run 018's build, with signoff 1.6d (the same version and help files):
   ``cells_added`` was 2, so the ``tool:`` row stays. Tried once more on
   2026-12-23, with the command and its help files unchanged since that run:
   ``frozen`` passed 5 of 5 items (35 s) and ``cells_added`` was 2 again.
+  Tried a third time later that day, the command (signoff 1.6d) and its help
+  files still unchanged, with its own ``--out``: ``frozen`` passed 5 of 5
+  items (37 s), ``cells_added`` was 2 and ``nets_rerouted`` 23.
 - Three trial copies of the start DEF, each given as the final layout
   (``-D flow=`` a scratch folder, ``--only frozen,goals``, not committed):
   with a comment line added, every figure was 0; with one net added that
