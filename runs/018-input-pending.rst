@@ -121,6 +121,10 @@ On run 018's build, with signoff 1.6d (the same version and help files):
   Tried a third time later that day, the command (signoff 1.6d) and its help
   files still unchanged, with its own ``--out``: ``frozen`` passed 5 of 5
   items (37 s), ``cells_added`` was 2 and ``nets_rerouted`` 23.
+  Tried a fourth time later that day, with the command and its help files
+  again unchanged (same version and file dates) and its own ``--out``:
+  ``frozen`` passed 5 of 5 items (47 s), ``cells_added`` was 2 and
+  ``nets_rerouted`` 23.
 - Three trial copies of the start DEF, each given as the final layout
   (``-D flow=`` a scratch folder, ``--only frozen,goals``, not committed):
   with a comment line added, every figure was 0; with one net added that
