@@ -193,6 +193,10 @@ On run 018's build, with signoff 1.6d (the same version and help files):
   its program files again unchanged (same version and file dates), with its
   own ``--out``: ``frozen`` passed 5 of 5 items (64 s), ``cells_added`` was
   2 and ``nets_rerouted`` 23.
+  Tried a twenty-second time on a later day, the command, its help files
+  and its program files again unchanged (same version and file dates), with
+  its own ``--out``: ``frozen`` passed 5 of 5 items (52 s), ``cells_added``
+  was 2 and ``nets_rerouted`` 23.
 - Three trial copies of the start DEF, each given as the final layout
   (``-D flow=`` a scratch folder, ``--only frozen,goals``, not committed):
   with a comment line added, every figure was 0; with one net added that

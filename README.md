@@ -182,7 +182,7 @@ the top after the ECO, and runs 015 to 018 (commits `7e41906`,
   (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
   run 015's build alone, in the whole run 016 of commit `428f500`, on
   run 016's build alone, in the whole run 017 of commit `216c4ce`, on run
-  017's build alone, in the whole run 018 of commit `929c344`, and twenty-one
+  017's build alone, in the whole run 018 of commit `929c344`, and twenty-two
   times on run 018's build alone:
   `frozen` passed and `cells_added` was still 2. In the netlists that the
   frozen check writes, the two tie cells are the only cells that go from an
