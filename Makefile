@@ -13,7 +13,6 @@ BUILD  ?= build
 -include flow/checks.mk
 -include flow/proofs.mk
 -include flow/shift_reset.mk
--include flow/eco.mk
 
 .PHONY: all model-test vectors vectors-check bank-map cycles model-report units core-regress bench early ci signoff clean
 

@@ -47,14 +47,12 @@ decap-missing: $(CORE_DIR)/eco.odb $(DECAP_VALUES)
 # metal reaches. A run-time copy of the deck, written by
 # scripts/antenna_strict.py, counts each layer's ratio only where no diode is
 # joined yet and holds every net to the limit without a diode. It reads each
-# finished GDS: the core, the release 1.1 top and the release 1.2 ECO. Each
-# run is single-threaded for most of its time, so the three run side by side.
-# A missing GDS or report, or any reported item, fails the target.
+# finished GDS, the core's and the top's. Each run is single-threaded for most
+# of its time, so the two run side by side. A missing GDS or report, or any
+# reported item, fails the target.
 ANTENNA_BUILD := $(CHECKS_BUILD)/antenna
 ANTENNA_THREADS ?= 4
-ANTENNA_LAYOUTS := ldpc_core ldpc_top ldpc_top_eco
-
-antenna_cell = $(if $(filter ldpc_top_eco,$(1)),ldpc_top,$(1))
+ANTENNA_LAYOUTS := ldpc_core ldpc_top
 antenna_run = rm -f $(ANTENNA_BUILD)/$(2).lyrdb; \
 	test -f $(1) || { echo "FAIL antenna-strict: missing $(1)"; exit 1; }; \
 	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(3) \
@@ -68,7 +66,7 @@ $(ANTENNA_BUILD)/strict.drc: scripts/antenna_strict.py
 	$(PYTHON) scripts/antenna_strict.py deck $@
 
 antenna-strict-%: $(ANTENNA_BUILD)/strict.drc
-	@$(call antenna_run,$(FLOW_BUILD)/$*/final.gds,$*,$(call antenna_cell,$*))
+	@$(call antenna_run,$(FLOW_BUILD)/$*/final.gds,$*,$*)
 
 antenna-strict: $(addprefix antenna-strict-,$(ANTENNA_LAYOUTS))
 	@echo "PASS antenna-strict: $(ANTENNA_LAYOUTS)"

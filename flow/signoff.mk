@@ -8,8 +8,6 @@ VIEWS ?= build/views
 SIGNOFF_STEPS ?= $(SIGNOFF_OUT)/steps
 CORE_OUT ?= $(SIGNOFF_OUT)/ldpc_core
 TOP_OUT ?= $(SIGNOFF_OUT)/ldpc_top
-ECO_OUT ?= $(SIGNOFF_OUT)/ldpc_top_eco
-ECO_DIR ?= $(FLOW_BUILD)/ldpc_top_eco
 FLAT_LIMIT ?= 1800
 FLAT_SDC ?= constraints/ldpc_top.sdc
 
@@ -38,11 +36,10 @@ flat-timing:
 # HAND-OFF VIEWS
 # Layout and abstract come from the flow, netlists, parasitics and the
 # constraints as read from sign-off. Each mode's SDC is the one written at the
-# slow corner, whose port delays name that layout's reference registers. The
-# top's views are those of release 1.2, from the ECO's folders.
+# slow corner, whose port delays name that layout's reference registers.
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-VIEW_TOP_DIR ?= $(ECO_DIR)
-VIEW_TOP_OUT ?= $(ECO_OUT)
+VIEW_TOP_DIR ?= $(TOP_DIR)
+VIEW_TOP_OUT ?= $(TOP_OUT)
 
 VIEW_FILES := $(CORE_DIR)/final.gds:ldpc_core.gds \
 	$(VIEW_TOP_DIR)/final.gds:ldpc_top.gds \
@@ -68,14 +65,12 @@ views:
 
 # SIGN-OFF
 # Every level is rebuilt from empty level folders, then judged by sign-off
-# and the project's own checks. Release 1.1 comes first, then the ECO of
-# release 1.2 on 1.1's finished top, with its own sign-off and the project's
-# checks on its folder. A failed step does not stop the later ones, except a
-# layout, without which none of its checks can run. A level whose every miss
-# is listed in signoff/pending is OPEN, which does not fail the target.
-# The stricter antenna check of the three finished GDS files runs beside the
-# ECO's steps, from the end of its layout, since the top's run takes about 50
-# minutes on one core; its step waits for it, so its time is what is left.
+# and the project's own checks. A failed step does not stop the later ones,
+# except the layout, without which none of its checks can run. A level whose
+# every miss is listed in signoff/pending is OPEN, which does not fail the
+# target. The stricter antenna check of both finished GDS files runs beside
+# the other steps from the end of the layout, since the top's run takes about
+# 50 minutes on one core; its step waits for it, so its time is what is left.
 signoff_step = start=$$(date +%s); \
 	if $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	if [ $$result = PASS ] && grep -q '^SIGNOFF OPEN' $(SIGNOFF_STEPS)/$(1).log; then result=OPEN; open=1; fi; \
@@ -83,11 +78,12 @@ signoff_step = start=$$(date +%s); \
 	    | tee -a $(SIGNOFF_STEPS)/summary.txt
 
 signoff:
-	rm -rf $(CORE_DIR) $(TOP_DIR) $(ECO_DIR) $(ECO_BUILD) $(SIGNOFF_STEPS)
+	rm -rf $(CORE_DIR) $(TOP_DIR) $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
 	status=0; open=0; \
 	$(call signoff_step,layout,$(MAKE) -f flow/route.mk gds-core abstract-core gds-top); \
 	if [ $$status -ne 0 ]; then tail -20 $(SIGNOFF_STEPS)/layout.log; exit 1; fi; \
+	$(MAKE) -j 4 -f Makefile antenna-strict antenna-strict-bad > $(SIGNOFF_STEPS)/antenna-run.log 2>&1 & antenna_pid=$$!; \
 	$(call signoff_step,signoff-core,$(MAKE) -f flow/route.mk signoff-core); \
 	$(call signoff_step,signoff-top,$(MAKE) -f flow/route.mk signoff-top); \
 	$(call signoff_step,scan-sim,$(MAKE) -f Makefile scan-sim-core scan-sim-top scan-reset-in-shift); \
@@ -98,26 +94,13 @@ signoff:
 	$(call signoff_step,proofs,$(MAKE) -f Makefile survivor-proofs survivor-proofs-broken); \
 	$(call signoff_step,floorplan,$(MAKE) -f Makefile ci-core-floorplan ci-top-floorplan final-top-floorplan SCAN_STITCHED=1); \
 	$(call signoff_step,exceptions,$(MAKE) -f flow/exceptions.mk exception-report); \
+	$(call signoff_step,views,$(MAKE) -f flow/signoff.mk views); \
 	$(call signoff_step,pictures,$(MAKE) -f flow/route.mk route-pictures); \
-	$(call signoff_step,eco-layout,$(MAKE) -f Makefile eco-source eco-synth gds-eco); \
-	if [ $$result = FAIL ]; then tail -20 $(SIGNOFF_STEPS)/eco-layout.log; exit 1; fi; \
-	$(MAKE) -j 4 -f Makefile antenna-strict antenna-strict-bad > $(SIGNOFF_STEPS)/antenna-run.log 2>&1 & antenna_pid=$$!; \
-	$(call signoff_step,signoff-eco,$(MAKE) -f Makefile signoff-eco); \
-	$(call signoff_step,eco-unchanged,$(MAKE) -f Makefile eco-core-unchanged eco-core-unchanged-broken \
-	    eco-cells-unchanged eco-cells-unchanged-broken); \
-	$(call signoff_step,eco-scan-sim,$(MAKE) -f Makefile scan-sim-eco); \
-	$(call signoff_step,eco-flat-timing,$(MAKE) -f flow/signoff.mk flat-timing TOP_OUT=$(ECO_OUT) \
-	    FLAT_BUILD=$(FLAT_BUILD)_eco); \
-	$(call signoff_step,eco-exceptions,$(MAKE) -f flow/exceptions.mk exception-report \
-	    EXCEPTION_TOP=$(ECO_DIR) EXCEPTION_BUILD=build/exceptions_eco); \
-	$(call signoff_step,eco-views,$(MAKE) -f flow/signoff.mk views); \
-	$(call signoff_step,eco-pictures,$(MAKE) -f Makefile eco-pictures); \
 	antenna_status=0; wait $$antenna_pid || antenna_status=$$?; \
 	$(call signoff_step,antenna-strict,{ cat $(SIGNOFF_STEPS)/antenna-run.log; test $$antenna_status -eq 0; }); \
 	echo; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/signoff-core.log $(SIGNOFF_STEPS)/signoff-top.log \
-	    $(SIGNOFF_STEPS)/signoff-eco.log; \
-	grep -h '^flat timing' $(SIGNOFF_STEPS)/flat-timing.log $(SIGNOFF_STEPS)/eco-flat-timing.log; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS)/signoff-core.log $(SIGNOFF_STEPS)/signoff-top.log; \
+	grep -h '^flat timing' $(SIGNOFF_STEPS)/flat-timing.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; elif [ $$open -ne 0 ]; then echo "make signoff: OPEN"; \
 	else echo "make signoff: PASS"; fi; \
 	exit $$status

@@ -21,7 +21,8 @@ module ldpc_input_fifo #(
   output logic [31:0] beat_data,
   output logic [2:0]  beat_user,
   output logic        beat_last,
-  output logic        flush            // contents are being discarded
+  output logic        flush,           // contents are being discarded
+  output logic        input_pending    // a beat waits on the read side
 );
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
@@ -223,6 +224,10 @@ module ldpc_input_fifo #(
   end
 
   assign flush = read_flush;
+
+  // The write pointer keeps its value through a dmd_clk reset, so the
+  // comparison is masked while the flush runs.
+  assign input_pending = !read_flush && (!read_empty || beat_valid);
 
   // The pointer and output are cleared on the edge that raises the flush, so no
   // beat is offered while it is high.

@@ -44,7 +44,8 @@ module ldpc_register_file (
   input  logic [31:0] parity_fails,
   input  logic [2:0]  irq_status,
   input  logic [3:0]  core_busy,
-  input  logic        frame_open
+  input  logic        frame_open,
+  input  logic        input_pending
 );
 
   localparam logic [5:0] ADDRESS_ID = 6'h00;
@@ -62,9 +63,9 @@ module ldpc_register_file (
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
 
-  // Release 1.1
+  // Release 1.2
   localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd2;
   localparam logic [15:0] REVISION_VALUE = {REVISION_MAJOR, REVISION_MINOR};
 
   logic        write_address_held;
@@ -191,7 +192,7 @@ module ldpc_register_file (
       ADDRESS_FRAMES_DONE:    read_value = frames_done;
       ADDRESS_FRAMES_DROPPED: read_value = frames_dropped;
       ADDRESS_PARITY_FAILS:   read_value = parity_fails;
-      ADDRESS_STATUS:         read_value = {23'd0, frame_open, 4'd0, core_busy};
+      ADDRESS_STATUS:         read_value = {22'd0, input_pending, frame_open, 4'd0, core_busy};
       ADDRESS_REVISION:       read_value = {16'd0, revision};
       default:                read_value = '0;
     endcase

@@ -103,6 +103,7 @@ module ldpc_top (
   logic [31:0] parity_fails;
   logic [2:0]  irq_status;
   logic        frame_open;
+  logic        input_pending;
 
   logic [CORES-1:0] status_free;
   logic [CORES-1:0] status_busy;
@@ -140,7 +141,8 @@ module ldpc_top (
     .parity_fails  (parity_fails),
     .irq_status    (irq_status),
     .core_busy     (status_busy),
-    .frame_open    (frame_open)
+    .frame_open    (frame_open),
+    .input_pending (input_pending)
   );
 
   // INPUT FIFO
@@ -168,7 +170,8 @@ module ldpc_top (
     .beat_data          (beat_data),
     .beat_user          (beat_user),
     .beat_last          (beat_last),
-    .flush              (flush)
+    .flush              (flush),
+    .input_pending      (input_pending)
   );
 
   // FRAME ASSEMBLER

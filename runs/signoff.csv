@@ -28,18 +28,3 @@ ldpc_top,setup_slack_ns,0.596259
 ldpc_top,synth_cells,7565
 ldpc_top,timed_endpoints,7370
 ldpc_top,wire_length_um,1.25278e+06
-ldpc_top_eco,bench_frame_interval_cycles,3390
-ldpc_top_eco,bench_iteration_cycles,1342
-ldpc_top_eco,cell_area_um2,207840
-ldpc_top_eco,core_area_um2,1.14557e+07
-ldpc_top_eco,die_area_um2,1.15451e+07
-ldpc_top_eco,excepted_endpoints,3382
-ldpc_top_eco,exceptions,15
-ldpc_top_eco,hold_slack_ns,0.147974
-ldpc_top_eco,max_delays_ns,79.31
-ldpc_top_eco,period_ns,8.474
-ldpc_top_eco,power_mw,201.984
-ldpc_top_eco,setup_slack_ns,0.596259
-ldpc_top_eco,synth_cells,7571
-ldpc_top_eco,timed_endpoints,7371
-ldpc_top_eco,wire_length_um,1.25458e+06

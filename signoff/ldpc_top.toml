@@ -15,6 +15,15 @@ synth = "$flow/ldpc_top/synth/ldpc_top.v"
 def = "$flow/ldpc_top/final.def"
 gds = "$flow/ldpc_top/final.gds"
 
+# PLANTED FAULTS
+# STATUS.input_pending ignores the FIFO's words, so it rises one clk cycle
+# late, which the bench's read at the third clk edge after a lone beat must
+# fail.
+[[fault]]
+name = "late_input_pending"
+build = "python3 tests/faults/late_input_pending.py rtl/ldpc_input_fifo.sv"
+fails = "bench"
+
 # CORNERS
 # Every corner times the kit's current cell Liberty, the one that synthesis,
 # the flow and flat timing read, in place of the flow platform's older copy.
