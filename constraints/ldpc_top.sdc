@@ -84,11 +84,12 @@ set_output_delay {*}$at_axil -min 0.0 $outputs
 # Each reset port is asynchronous to its clock and enters a two-stage
 # synchronizer. The path into the first stage is bounded to one period of its
 # clock like a crossing, without a hold check. The input delay of 0 only makes
-# the port a start of those paths.
+# the port a start of those paths. rst_n enters its synchronizer in dmd_clk,
+# whose output alone feeds the one in clk (below, with the clock crossings).
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 set_input_delay -clock dmd_clk 0.0 [get_ports dmd_rst_n]
-set core_reset_syncs [get_cells {u_core_reset_sync.u_sync.stage1* u_core_input_reset_sync.u_sync.stage1*}]
+set core_reset_syncs [get_cells {u_core_input_reset_sync.u_sync.stage1*}]
 set register_reset_sync [get_cells {u_register_reset_sync.u_sync.stage1*}]
 set input_reset_sync [get_cells {u_input_reset_sync.u_sync.stage1*}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_syncs $clk_period
@@ -126,6 +127,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks dmd_clk] -to [concat $clk_
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $dmd_syncs 8.474
 set_false_path -hold -from [get_clocks dmd_clk] -to [concat $clk_syncs $beat_registers]
 set_false_path -hold -from [get_clocks clk] -to $dmd_syncs
+
+# The decoder reset, synchronized to dmd_clk, enters the clk domain through a
+# second two-stage synchronizer, so that the clk domain enters reset only
+# after s_axis_tready has fallen. Its first stage gets the same bound.
+set core_reset_sync [get_cells {u_core_reset_sync.u_sync.stage1*}]
+set_max_delay -ignore_clock_latency -from [get_clocks dmd_clk] -to $core_reset_sync 8.474
+set_false_path -hold -from [get_clocks dmd_clk] -to $core_reset_sync
 
 # The input enable of the register file reaches the FIFO's write side through
 # a two-stage synchronizer in dmd_clk. It is bounded to one dmd_clk period.

@@ -103,7 +103,7 @@ def test_cycles():
 
 def test_registers():
     # Release 1.1
-    assert READ_ONLY == {0x00: 0x4C445043, 0x2C: 0x0102}
+    assert READ_ONLY == {0x00: 0x4C445043, 0x2C: 0x0103}
     assert READ_ONLY[REVISION_ADDRESS] >> 16 == 0
     rtl = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "ldpc_register_file.sv"
     numbers = dict(re.findall(r"REVISION_(MAJOR|MINOR) = 8'd(\d+);", rtl.read_text()))

@@ -176,10 +176,11 @@ module ldpc_input_fifo #(
   end
 
   // WRITE POINTER AND READY
-  // The decoder's reset lowers s_axis_tready at once rather than through the
-  // register, so that no beat is taken later than the second dmd_clk edge
-  // after rst_n falls.
-  assign s_axis_tready = write_ready && core_rst_n_at_write;
+  // Both resets lower s_axis_tready at once rather than through the register,
+  // so that no beat is taken after the edge at which either synchronized
+  // reset falls: dmd_rst_n's for this side, rst_n's copy in dmd_clk for the
+  // read side and the decoder, which enter reset only after it.
+  assign s_axis_tready = write_ready && core_rst_n_at_write && dmd_rst_n;
   assign write_accept = s_axis_tvalid && s_axis_tready;
   assign write_binary_next = write_binary + POINTER_BITS'(write_accept);
   assign write_gray_next = to_gray(write_binary_next);

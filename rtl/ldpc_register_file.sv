@@ -63,11 +63,14 @@ module ldpc_register_file (
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
 
-  // Release 1.2
+  // Release 1.3
   localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd2;
+  localparam logic [7:0] REVISION_MINOR = 8'd3;
   localparam logic [15:0] REVISION_VALUE = {REVISION_MAJOR, REVISION_MINOR};
 
+  logic        address_ready;     // s_axil_awready before the reset gate
+  logic        data_ready;        // s_axil_wready before the reset gate
+  logic        read_ready;        // s_axil_arready before the reset gate
   logic        write_address_held;
   logic [5:0]  write_address;
   logic        write_data_held;
@@ -91,19 +94,19 @@ module ldpc_register_file (
       write_address <= '0;
       write_data_held <= 1'b0;
       write_data <= '0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && address_ready) begin
         write_address_held <= 1'b1;
         write_address <= s_axil_awaddr[7:2];
-        s_axil_awready <= 1'b0;
+        address_ready <= 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && data_ready) begin
         write_data_held <= 1'b1;
         write_data <= s_axil_wdata[4:0];
-        s_axil_wready <= 1'b0;
+        data_ready <= 1'b0;
       end
       if (write_now) begin
         write_address_held <= 1'b0;
@@ -112,16 +115,23 @@ module ldpc_register_file (
       end
       if (s_axil_bvalid && s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
-        s_axil_awready <= 1'b1;
-        s_axil_wready <= 1'b1;
+        address_ready <= 1'b1;
+        data_ready <= 1'b1;
       end
       if (!write_address_held && !write_data_held && !s_axil_bvalid
-          && !s_axil_awready && !s_axil_wready) begin
-        s_axil_awready <= 1'b1;
-        s_axil_wready <= 1'b1;
+          && !address_ready && !data_ready) begin
+        address_ready <= 1'b1;
+        data_ready <= 1'b1;
       end
     end
   end
+
+  // The synchronized reset lowers the readies at once rather than through
+  // their registers, so that no transfer is taken after the edge at which it
+  // falls.
+  assign s_axil_awready = address_ready && axil_rst_n;
+  assign s_axil_wready = data_ready && axil_rst_n;
+  assign s_axil_arready = read_ready && axil_rst_n;
 
   assign s_axil_bresp = 2'b00;
 
@@ -198,23 +208,23 @@ module ldpc_register_file (
     endcase
   end
 
-  assign read_now = s_axil_arvalid && s_axil_arready;
+  assign read_now = s_axil_arvalid && read_ready;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      s_axil_arready <= 1'b0;
+      read_ready <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rdata <= '0;
     end else begin
       if (read_now) begin
-        s_axil_arready <= 1'b0;
+        read_ready <= 1'b0;
         s_axil_rvalid <= 1'b1;
         s_axil_rdata <= read_value;
       end else if (s_axil_rvalid && s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
-        s_axil_arready <= 1'b1;
+        read_ready <= 1'b1;
       end else if (!s_axil_rvalid) begin
-        s_axil_arready <= 1'b1;
+        read_ready <= 1'b1;
       end
     end
   end

@@ -145,8 +145,8 @@ reason = "only word addresses are decoded, strobes are ignored, and no register 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.read_flush", "u_input_fifo.read_gray", "u_input_fifo.read_pending", "u_input_fifo.write_gray", "u_input_fifo.write_request", "u_register_file.enable"]
-reason = "Gray-coded FIFO pointers and the FIFO's flush handshake between dmd_clk and clk, and CTRL.enable into dmd_clk, each bit through a two-stage synchronizer"
+from = ["u_input_fifo.read_flush", "u_input_fifo.read_gray", "u_input_fifo.read_pending", "u_input_fifo.write_gray", "u_input_fifo.write_request", "u_register_file.enable", "u_core_input_reset_sync.u_sync.stage2"]
+reason = "Gray-coded FIFO pointers and the FIFO's flush handshake between dmd_clk and clk, CTRL.enable into dmd_clk, and the decoder reset from its dmd_clk synchronizer into clk, each bit through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -172,8 +172,8 @@ reason = "asynchronous reset port into its two-stage synchronizer in dmd_clk"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core_input_reset_sync.u_sync.stage1", "u_core_reset_sync.u_sync.stage1"]
-reason = "asynchronous reset port into its synchronizers in clk and, for the input FIFO's ready, in dmd_clk"
+to = ["u_core_input_reset_sync.u_sync.stage1"]
+reason = "asynchronous reset port into its two-stage synchronizer in dmd_clk, which alone passes it on into clk"
 
 # DECKS
 # The kit's extra rules are left out, as a release run does for blocks of
