@@ -148,11 +148,14 @@ set_false_path -hold -from [get_clocks axil_clk] -to $enable_sync
 set_input_delay {*}$at_clk -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$at_clk -min 0.0 [get_ports {test_mode scan_en}]
 
-# The flow leaves them free, and then they reach the dmd_clk registers and
-# s_axis_tready as if they crossed from clk. No mode times those paths, since
-# both controls are constant in each, so the flow does not either.
+# The flow leaves them free, and then they reach the dmd_clk registers,
+# s_axis_tready and, through the reset bypass, the AXI4-Lite readies as if
+# they crossed from clk. No mode times those paths, since both controls are
+# constant in each, so the flow does not either.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks dmd_clk]
+    set_false_path -from [get_ports {test_mode scan_en}] \
+        -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
 }
 
 # SCAN PORTS
