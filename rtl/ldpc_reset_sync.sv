@@ -19,6 +19,14 @@ module ldpc_reset_sync (
     .q    (synced_rst_n)
   );
 
-  assign rst_n_out = test_mode ? rst_n_in : synced_rst_n;
+  // The bypass is a library multiplexer, so that synthesis cannot merge it
+  // with the logic around it. Merged, it gained a consensus term through
+  // which timing saw the raw reset reach dmd_clk logic with test_mode at 0.
+  sg13g2_mux2_1 u_bypass (
+    .A0(synced_rst_n),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule
