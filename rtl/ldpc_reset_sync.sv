@@ -2,7 +2,8 @@
 module ldpc_reset_sync (
   input  logic clk,
   input  logic test_mode,
-  input  logic rst_n_in,
+  input  logic rst_n_in,      // sampled by the synchronizer
+  input  logic rst_n_bypass,  // passed on in test mode
   output logic rst_n_out
 );
 
@@ -24,7 +25,7 @@ module ldpc_reset_sync (
   // which timing saw the raw reset reach dmd_clk logic with test_mode at 0.
   sg13g2_mux2_1 u_bypass (
     .A0(synced_rst_n),
-    .A1(rst_n_in),
+    .A1(rst_n_bypass),
     .S (test_mode),
     .X (rst_n_out)
   );

@@ -60,37 +60,42 @@ module ldpc_top (
   logic input_rst_n;
   logic core_rst_n_at_input;
 
-
   ldpc_reset_sync u_register_reset_sync (
-    .clk      (axil_clk),
-    .test_mode(test_mode),
-    .rst_n_in (axil_rst_n),
-    .rst_n_out(register_rst_n)
+    .clk         (axil_clk),
+    .test_mode   (test_mode),
+    .rst_n_in    (axil_rst_n),
+    .rst_n_bypass(axil_rst_n),
+    .rst_n_out   (register_rst_n)
   );
 
   ldpc_reset_sync u_input_reset_sync (
-    .clk      (dmd_clk),
-    .test_mode(test_mode),
-    .rst_n_in (dmd_rst_n),
-    .rst_n_out(input_rst_n)
+    .clk         (dmd_clk),
+    .test_mode   (test_mode),
+    .rst_n_in    (dmd_rst_n),
+    .rst_n_bypass(dmd_rst_n),
+    .rst_n_out   (input_rst_n)
   );
 
   // The decoder reset enters dmd_clk first, where it lowers s_axis_tready,
   // and reaches clk only through that copy. The clk domain therefore enters
   // reset at least two clk edges after the input has stopped taking beats,
-  // whatever the phase of rst_n against either clock.
+  // whatever the phase of rst_n against either clock. In test mode the clk
+  // copy passes rst_n itself, so no path leads from the dmd_clk synchronizer
+  // through both bypasses.
   ldpc_reset_sync u_core_input_reset_sync (
-    .clk      (dmd_clk),
-    .test_mode(test_mode),
-    .rst_n_in (rst_n),
-    .rst_n_out(core_rst_n_at_input)
+    .clk         (dmd_clk),
+    .test_mode   (test_mode),
+    .rst_n_in    (rst_n),
+    .rst_n_bypass(rst_n),
+    .rst_n_out   (core_rst_n_at_input)
   );
 
   ldpc_reset_sync u_core_reset_sync (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .rst_n_in (core_rst_n_at_input),
-    .rst_n_out(core_rst_n)
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .rst_n_in    (core_rst_n_at_input),
+    .rst_n_bypass(rst_n),
+    .rst_n_out   (core_rst_n)
   );
 
   // REGISTER FILE
