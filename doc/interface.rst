@@ -36,10 +36,18 @@ Clocks and resets
      - reset of the ``dmd_clk`` domain, active low
 
 Each reset may be asserted and released at any time, asynchronously to its
-clock. It passes a two-stage synchronizer in its own domain, so it acts from
-the second rising edge of the clock after it is asserted and is released two
-edges after it goes high. The clock must run during reset. A reset must be held
-for at least four cycles of its own clock.
+clock, and passes a two-stage synchronizer that samples it as data.
+``axil_rst_n`` and ``dmd_rst_n`` are synchronized in their own domains.
+``rst_n`` is synchronized into ``dmd_clk``, and the ``clk`` domain takes its
+reset from that copy through a second synchronizer, so that ``s_axis_tready``
+has fallen before the ``clk`` domain enters reset. The edges at which each
+reset acts are given in "Reset timing".
+
+Each clock must run while its own reset is asserted and for two cycles after
+the release. ``rst_n`` reaches ``clk`` only through ``dmd_clk``, so
+``dmd_clk`` must run then as well. A reset must be held for at least four
+cycles of its own clock, and ``rst_n`` also for at least two ``dmd_clk``
+cycles (four ``clk`` cycles are enough at the rated clocks).
 
 Soft-symbol input
 -----------------
@@ -106,10 +114,10 @@ decoded:
   beat with ``tlast``, unless a beat with ``tuser[0]`` comes first.
 
 Beats outside a frame are discarded and not counted. ``s_axis_tready`` is low
-while the input logic is in reset, from two ``dmd_clk`` edges after ``rst_n``
-falls until the ``clk`` domain has left reset (the reset table below gives the
-window at the start), and while ``CTRL.enable`` is 0. The input FIFO holds 32
-beats in its storage, and one more waits in its output register for the frame
+while the input FIFO is full and while ``CTRL.enable`` is 0. It is also low
+during a reset of ``rst_n`` or ``dmd_rst_n`` and until the FIFO has been
+emptied after it, as given in "Reset timing". The input FIFO holds 32 beats in
+its storage, and one more waits in its output register for the frame
 assembler.
 
 Decoded output
@@ -155,8 +163,8 @@ access to an undefined address reads 0, ignores the write and answers OKAY.
 ``bresp`` and ``rresp`` are always OKAY (0). The slave accepts one write and
 one read at a time. A write is taken when both its address and its data have
 arrived, in either order or together, and ``bvalid`` follows one or more cycles
-later. While ``axil_rst_n`` is in effect every ready and valid output of this
-interface is low.
+later. During a reset of ``axil_rst_n`` every ready and valid output of this
+interface is low, from the edges given in "Reset timing".
 
 .. list-table::
    :header-rows: 1
@@ -273,21 +281,19 @@ Registers
    * - 0x2C
      - ``REVISION``
      - RO
-     - 0x0102
+     - 0x0103
      - bits 15 to 8 major release number, bits 7 to 0 minor release number
 
 ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is 1.
 
-``REVISION`` holds the release number. It was added in release 1.1, which
-reads 0x0101, and release 1.2 reads 0x0102. Bits 31 to 16 read 0, and writes
-are ignored, as at the other read-only registers.
+Bits 31 to 16 of ``REVISION`` read 0, and writes are ignored, as at the other
+read-only registers.
 
-``STATUS.input_pending`` (bit 9) is part of release 1.2, and in release 1.1
-the bit reads 0. It is 1 while a soft-symbol beat waits on the read side of
-the input FIFO: a word that is written and not yet read out, or a beat held
-for the frame assembler. It is 0 while the read side flushes, so a reset of
-one domain never shows a beat that is being discarded. The flush begins
-within four ``dmd_clk`` and four ``clk`` cycles after ``rst_n`` or
+``STATUS.input_pending`` (bit 9) is 1 while a soft-symbol beat waits on the
+read side of the input FIFO: a word that is written and not yet read out, or
+a beat held for the frame assembler. It is 0 while the read side flushes, so
+a reset of one domain never shows a beat that is being discarded. The flush
+begins within four ``dmd_clk`` and four ``clk`` cycles after ``rst_n`` or
 ``dmd_rst_n`` falls and lasts until the FIFO is empty after the reset's
 release, and the bit then stays 0 until the next beat is accepted at
 ``s_axis``. ``axil_rst_n`` does not change the bit. Like the other ``STATUS``
@@ -353,16 +359,10 @@ Reset of one domain
    * - ``rst_n``
      - cores, frame assembler, dispatcher, output arbiter, counters and
        ``IRQ_STATUS`` return to reset, and every frame in the decoder is lost
-     - the input FIFO is emptied on both sides. ``rst_n`` passes a
-       synchronizer of its own into ``dmd_clk``, and ``s_axis_tready`` is low
-       from the second ``dmd_clk`` edge after ``rst_n`` falls (the third if
-       the first synchronizer stage resolves late). Beats accepted up to then
-       are lost. The ``clk`` domain enters reset at the second ``clk`` edge,
-       which can come first, so up to two beats (three after a late first
-       stage) can still be accepted while the decoder is in reset. This
-       window remains because ``rst_n`` is asynchronous to ``dmd_clk``.
-       Registers in ``axil_clk`` keep their values, and counter reads
-       return 0
+     - the input FIFO is emptied on both sides, and the beats accepted before
+       ``s_axis_tready`` fell are lost with it. No beat is accepted while the
+       ``clk`` domain is in reset. Registers in ``axil_clk`` keep their
+       values, and counter reads return 0
    * - ``dmd_rst_n``
      - the input FIFO's write side returns to reset and ``s_axis_tready`` is
        low
@@ -377,12 +377,38 @@ Reset of one domain
        and frames whose first beat is accepted after the reset take the reset
        values. Counters and ``IRQ_STATUS`` keep their values
 
-After ``rst_n`` or ``dmd_rst_n`` is released, ``s_axis_tready`` stays low
-until both sides of the input FIFO have been emptied, which takes at most 20
+Reset timing
+~~~~~~~~~~~~
+
+Edges below are rising edges of the named clock, counted from the first one
+after the reset port falls. A ready or valid output that falls at an edge is
+still high at that edge, so a transfer offered there is taken. A first
+synchronizer stage that resolves late, which a simulation never shows, moves
+every later fall by one edge.
+
+- After ``rst_n`` falls, its copy in ``dmd_clk`` falls at the second
+  ``dmd_clk`` edge, and ``s_axis_tready`` falls with it, so at most two beats
+  are accepted after the fall. The ``clk`` domain's reset falls at the second
+  ``clk`` edge after that ``dmd_clk`` edge, and the ``clk`` registers take
+  their reset values at the third, where ``m_axis_tvalid`` falls. Until then
+  ``m_axis`` delivers beats as usual.
+- After ``dmd_rst_n`` falls, ``s_axis_tready`` falls at the second
+  ``dmd_clk`` edge, and the FIFO's write side takes its reset values at the
+  third.
+- After ``axil_rst_n`` falls, ``s_axil_awready``, ``s_axil_wready`` and
+  ``s_axil_arready`` fall at the second ``axil_clk`` edge. The register file
+  takes its reset values at the third, where ``s_axil_bvalid``,
+  ``s_axil_rvalid`` and ``irq`` fall.
+
+On release, each synchronized reset rises at the second edge of its clock
+after its input rises, so the ``clk`` domain leaves reset two ``clk`` edges
+after the ``dmd_clk`` copy of ``rst_n`` has risen. After ``rst_n`` or
+``dmd_rst_n`` is released, ``s_axis_tready`` stays low until both sides of
+the input FIFO have been emptied, which takes at most RELEASE_BOUND
 ``dmd_clk`` cycles at the rated clocks. After ``axil_rst_n`` is released,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` rise within
-three ``axil_clk`` cycles. A transfer offered in the first cycle after any reset is
-therefore held until its ready rises, and is not lost.
+three ``axil_clk`` cycles. A transfer offered in the first cycle after any
+reset is therefore held until its ready rises, and is not lost.
 
 Test ports
 ----------
