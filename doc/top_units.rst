@@ -59,9 +59,10 @@ deep. Storage is a register array written in ``dmd_clk`` and read through a
 bits, binary for addressing and Gray-coded for crossing. Each Gray bit passes
 its own ``ldpc_sync_cell``. ``s_axis_tready`` is a register, computed one
 cycle ahead from the next write pointer and the synchronized read pointer,
-ANDed with ``core_rst_n_at_write``. That input is ``rst_n`` passed through
-its own synchronizer into ``dmd_clk``, and it lowers ``s_axis_tready`` without
-waiting a cycle for the register.
+ANDed with the write side's two synchronized resets. These are the FIFO's own
+``dmd_rst_n`` and ``core_rst_n_at_write``, which is ``rst_n`` synchronized
+into ``dmd_clk``. Either reset therefore lowers ``s_axis_tready`` at the edge
+at which it falls, without waiting a cycle for the register.
 
 The depth follows from the pointer round trip. A beat written in ``dmd_clk``
 is seen by the read side after up to three ``clk`` edges, and the freed entry
@@ -109,12 +110,12 @@ ignore it. The write side runs a four-state handshake with the read side.
        ``core_rst_n_at_write`` is low
 
 ``dmd_rst_n`` puts the write side into ``WRITE_REQUEST``, and so does
-``rst_n`` through ``core_rst_n_at_write``, which arrives before
-``read_pending`` and holds the write side until the ``clk`` reset has ended.
-On the read side,
-``read_flush`` is high while ``write_request`` is seen or while
-``read_pending`` is set. ``rst_n`` sets ``read_pending``, which stays set
-until the write side is seen requesting, so a reset of ``clk`` always gets a
+``rst_n`` through ``core_rst_n_at_write``, which falls before the ``clk``
+domain enters reset and so before ``read_pending`` is set. It holds the write
+side until the ``clk`` reset has ended. On the read side, ``read_flush`` is
+high while ``write_request`` is seen or while ``read_pending`` is set.
+``rst_n`` sets ``read_pending``, which stays set until the write side is seen
+requesting, so a reset of ``clk`` always gets a
 full handshake of its own. While ``read_flush`` is high the read pointer and
 output register are held clear, and the synchronized write pointer is
 ignored. The write pointer stays at zero for three ``dmd_clk`` cycles before
@@ -194,9 +195,10 @@ Register file and event counters
 
 The register file takes a write address and write data in separate holding
 registers, so either may arrive first, and writes in the next cycle. Every
-ready and valid output is a flip-flop. A read captures its value in the cycle
-in which ``s_axil_arvalid`` is taken, so a write taken in the same cycle
-is not yet seen.
+valid output is a flip-flop. Each ready is a flip-flop ANDed with the
+synchronized ``axil_rst_n``, so that it falls at the edge at which that reset
+falls. A read captures its value in the cycle in which ``s_axil_arvalid`` is
+taken, so a write taken in the same cycle is not yet seen.
 
 The counters and ``IRQ_STATUS`` are kept in ``clk`` by
 ``ldpc_event_counters``, because a one-cycle event in ``clk`` can fall
@@ -215,9 +217,9 @@ IRQ_ENABLE``.
 Revision tie cells
 ~~~~~~~~~~~~~~~~~~
 
-``REVISION`` (release 1.1) has no register. Each of its bits 15 to 0 is the
-output of a separate tie cell, ``ldpc_tie_cell``, which wraps the kit's
-``sg13g2_tiehi`` or ``sg13g2_tielo`` according to the bit's value. The
+``REVISION`` has no register. Each of its bits 15 to 0 is the output of a
+separate tie cell, ``ldpc_tie_cell``, which wraps the kit's ``sg13g2_tiehi``
+or ``sg13g2_tielo`` according to the bit's value. The
 instance of bit i is ``u_register_file.g_revision_bit[i].u_tie``, and the
 two numbers are set in one place, ``REVISION_MAJOR`` and ``REVISION_MINOR``
 in ``ldpc_register_file``.
@@ -233,10 +235,15 @@ in ``ldpc_register_file``.
 Resets
 ------
 
-Each reset port passes ``ldpc_reset_sync``, a two-stage ``ldpc_sync_cell`` in
-its own domain, and ``rst_n`` passes a second one in ``dmd_clk`` for the
-input ready. With ``test_mode`` high, the port drives the reset directly.
-The table shows how a reset of one domain reaches the others.
+Each reset port passes ``ldpc_reset_sync``, a two-stage ``ldpc_sync_cell``
+that samples the port as data. ``axil_rst_n`` and ``dmd_rst_n`` are
+synchronized in their own domains. ``rst_n`` enters ``dmd_clk`` first
+(``u_core_input_reset_sync``), where it lowers ``s_axis_tready`` at once, and
+only that copy feeds the ``clk`` synchronizer (``u_core_reset_sync``). The
+``clk`` domain therefore enters reset at the second ``clk`` edge after the
+``dmd_clk`` edge at which ``s_axis_tready`` fell, whatever the phase of
+``rst_n`` against either clock. With ``test_mode`` high, each port drives its resets directly. The
+table shows how a reset of one domain reaches the others.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +253,11 @@ The table shows how a reset of one domain reaches the others.
      - reaches the others through
    * - ``rst_n``
      - cores, FIFO read side, assembler, dispatcher, arbiter, counters
-     - ``u_core_input_reset_sync`` to ``dmd_clk``, which lowers
-       ``s_axis_tready`` and stops the write side, and ``read_pending``,
-       which asks the write side for a full flush handshake. The register file
-       does not see it, and reads of the counters return their reset values.
+     - ``u_core_input_reset_sync`` in ``dmd_clk``, which lowers
+       ``s_axis_tready``, stops the write side and feeds
+       ``u_core_reset_sync``, and ``read_pending``, which asks the write side
+       for a full flush handshake. The register file does not see it, and
+       reads of the counters return their reset values.
    * - ``dmd_rst_n``
      - FIFO write side and its synchronizers
      - ``write_request`` to ``clk``, which flushes the read side, and
@@ -322,7 +330,7 @@ cycles. Both cases are safe because no ``clk`` event is taken in
      - ``clk``
      - ``axil_clk``
      - synchronous data, read as ``STATUS``
-   * - ``rst_n``, ``axil_rst_n``, ``dmd_rst_n``
+   * - ``axil_rst_n``, ``dmd_rst_n``
      - port
      - own domain
      - ``ldpc_reset_sync``
@@ -330,6 +338,10 @@ cycles. Both cases are safe because no ``clk`` event is taken in
      - port
      - ``dmd_clk``
      - ``ldpc_reset_sync`` (``u_core_input_reset_sync``)
+   * - ``core_rst_n_at_input``
+     - ``dmd_clk``
+     - ``clk``
+     - ``ldpc_reset_sync`` (``u_core_reset_sync``)
 
 The paths between ``dmd_clk`` and ``clk``, including the storage read, need
 a maximum delay of one ``clk`` period in the constraints, so that the bits
