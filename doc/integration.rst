@@ -92,27 +92,29 @@ Clocks and resets
        pointers and two-stage synchronizers
 
 The chip's clock tree must deliver ``clk`` and ``axil_clk`` from one source,
-with their skew in the chip's budget. All three clocks must run while their
-resets are asserted.
+with their skew in the chip's budget.
 
 The three reset ports (``rst_n``, ``axil_rst_n``, ``dmd_rst_n``) are
-independent, active low and may be asserted in any order. Each passes a
-two-stage synchronizer in its own domain and must be held for four cycles of
-its clock. The outcome of resetting one domain alone is given in the reset
-table of ``interface.rst``. In short:
+independent, active low and may be asserted in any order. ``axil_rst_n`` and
+``dmd_rst_n`` pass a two-stage synchronizer in their own domains. ``rst_n``
+passes one in ``dmd_clk``, which lowers ``s_axis_tready``, and reaches
+``clk`` only through that copy, so ``dmd_clk`` must run during a reset of
+``rst_n``. The clocks that each reset needs, its shortest pulse and the edges
+at which it acts are given in the interface specification (sections "Clocks
+and resets" and "Reset timing"), and the outcome of resetting one domain
+alone in its reset table. In short:
 
 - ``rst_n`` resets the cores and the ``clk`` logic, loses every frame in the
-  decoder and empties the input FIFO. Up to two soft-symbol beats (three
-  after a late first synchronizer stage) can still be accepted while the
-  decoder enters reset, since ``rst_n`` is asynchronous to ``dmd_clk``.
+  decoder and empties the input FIFO. ``s_axis_tready`` falls before the
+  decoder enters reset, so no beat is accepted while it is in reset.
 - ``dmd_rst_n`` resets the FIFO's write side and drops the frame that was
   open at the input. Decoding and output go on.
 - ``axil_rst_n`` returns the registers to their reset values. Decoding goes
   on, and frames already passed to a core keep their settings.
 
-After ``rst_n`` or ``dmd_rst_n`` is released, ``s_axis_tready`` stays low for
-at most 20 ``dmd_clk`` cycles. A chip that wants one reset for the whole block
-can tie the three to one source.
+After ``rst_n`` or ``dmd_rst_n`` is released, ``s_axis_tready`` stays low
+until the input FIFO has been emptied on both sides. A chip that wants one
+reset for the whole block can tie the three to one source.
 
 Port budgets
 ------------
@@ -143,10 +145,16 @@ ns from the clock edge at the block's pin.
      - the chain's clock
      - 4.2
      - 20.0, half the shift period
-   * - ``rst_n``, ``axil_rst_n``, ``dmd_rst_n``
+   * - ``axil_rst_n``, ``dmd_rst_n``
      - own clock
      - bounded to one period into the synchronizer, no hold check
      - the same, and also into every register of the domain through the
+       test-mode bypass
+   * - ``rst_n``
+     - ``clk``
+     - bounded to one ``clk`` period into its synchronizer in ``dmd_clk``,
+       no hold check
+     - the same, and also into every register that it resets through the
        test-mode bypass
    * - ``test_mode``, ``scan_en``
      - ``clk``

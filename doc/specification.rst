@@ -289,9 +289,14 @@ Setup uncertainty is 3% of each period and hold uncertainty is 0.05 ns. Timing
 is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
 fast corner. The core partition has ``clk`` only.
 
-Every flip-flop has a synchronous reset. Each reset port passes a two-stage
-synchronizer in its own domain. What a reset of one domain does to the others
-is given in ``interface.rst``.
+Every flip-flop that holds control state has a synchronous reset. Each reset
+port passes a two-stage synchronizer. ``axil_rst_n`` and ``dmd_rst_n`` are
+synchronized in their own domains. ``rst_n`` is synchronized into ``dmd_clk``,
+where it lowers ``s_axis_tready``, and the ``clk`` domain takes its reset
+from that copy through a second synchronizer, so no soft-symbol beat is
+accepted while the decoder is in reset. The reset timing and what a reset of
+one domain does to the others are given in the interface specification,
+section "Reset of one domain".
 
 In the ``shift`` mode every clock runs at 25 MHz (40 ns, setup uncertainty
 1.2 ns), ``scan_en`` and ``test_mode`` are 1, clock gates are held open, the
