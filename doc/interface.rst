@@ -47,7 +47,8 @@ Each clock must run while its own reset is asserted and for two cycles after
 the release. ``rst_n`` reaches ``clk`` only through ``dmd_clk``, so
 ``dmd_clk`` must run then as well. A reset must be held for at least four
 cycles of its own clock, and ``rst_n`` also for at least two ``dmd_clk``
-cycles (four ``clk`` cycles are enough at the rated clocks).
+cycles (four ``clk`` cycles are enough at the rated clocks). ``dmd_clk`` may
+stop and restart between beats while no reset is asserted.
 
 Soft-symbol input
 -----------------
@@ -284,10 +285,13 @@ Registers
      - 0x0103
      - bits 15 to 8 major release number, bits 7 to 0 minor release number
 
+Bits outside a register's fields read 0, and writes to them are ignored.
+Writes to the read-only registers are ignored as well.
+
 ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is 1.
 
-Bits 31 to 16 of ``REVISION`` read 0, and writes are ignored, as at the other
-read-only registers.
+``STATUS.frame_open`` (bit 8) is 1 from a frame's first beat until the frame
+assembler has closed the frame, and 0 while beats are discarded.
 
 ``STATUS.input_pending`` (bit 9) is 1 while a soft-symbol beat waits on the
 read side of the input FIFO: a word that is written and not yet read out, or
@@ -309,13 +313,17 @@ in a read accepted at the third edge even when the assembler takes it at once.
 
 The events are taken in ``clk``. Frame done is the acceptance of a frame's
 last output beat, and parity failure is the same beat of a frame whose parity
-is bad. Frame dropped is the end of a dropped frame at the input. The counters
-and ``IRQ_STATUS`` live in ``clk`` and are read as synchronous data. An event
-is seen by every read accepted two or more ``clk`` cycles after it, and
-``irq`` follows ``IRQ_STATUS`` within one ``axil_clk`` cycle. A write to
-``IRQ_STATUS`` or ``COUNT_CLEAR`` acts exactly once in ``clk``, before the
-next ``axil_clk`` edge after its write response, so every read accepted after
-the response sees its effect.
+is bad. Frame dropped is the end of a dropped frame at the input, or the
+first beat of a frame with rate code 3. The counters and ``IRQ_STATUS`` live
+in ``clk`` and are read as synchronous data. An event is seen by every read
+accepted two or more ``clk`` cycles after it, and ``irq`` follows
+``IRQ_STATUS`` within one ``axil_clk`` cycle.
+
+A write to ``IRQ_STATUS`` or ``COUNT_CLEAR`` acts exactly once in ``clk``.
+The clear acts in the ``clk`` cycle that begins at the edge raising
+``s_axil_bvalid``, so an event in that cycle or later is kept. For frame done
+and parity failure, that is a last output beat accepted at that edge or
+later. Every read accepted after the write response sees the clear.
 
 Settings
 ~~~~~~~~
@@ -325,8 +333,8 @@ first beat is offered to a core, and that frame keeps them however the
 registers change later. A write applies to every frame whose first beat is
 accepted at ``s_axis`` after the write response. A frame whose first beat was
 accepted earlier can be decoded with either value, because that beat may
-still wait in the input FIFO or for a free core. ``MAX_ITER`` reads back as
-written, also when it is 0.
+still wait in the input FIFO or for a free core. ``MAX_ITER`` bits 4 to 0
+read back as written, also when they are 0.
 
 ``CTRL.enable`` is passed to ``dmd_clk`` through a synchronizer. Clearing it
 lowers ``s_axis_tready`` within four ``dmd_clk`` cycles of the write
@@ -337,10 +345,10 @@ dropped.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- An event and a write of 1 to its ``IRQ_STATUS`` bit in the same ``clk``
-  cycle leave the bit set, so no event is lost.
-- An event and ``COUNT_CLEAR`` in the same ``clk`` cycle leave that counter
-  at 1.
+- An event in the ``clk`` cycle in which a write of 1 to its ``IRQ_STATUS``
+  bit acts leaves the bit set, so no event is lost.
+- An event in the ``clk`` cycle in which ``COUNT_CLEAR`` acts leaves that
+  counter at 1.
 - Events of the same kind in back-to-back ``clk`` cycles are each counted.
 - A read and a write accepted in the same ``axil_clk`` cycle to one address
   return the value from before the write.
@@ -358,7 +366,9 @@ Reset of one domain
      - the other domains
    * - ``rst_n``
      - cores, frame assembler, dispatcher, output arbiter, counters and
-       ``IRQ_STATUS`` return to reset, and every frame in the decoder is lost
+       ``IRQ_STATUS`` return to reset, and every frame in the decoder is lost.
+       A frame partly sent at ``m_axis`` is cut without ``tlast``, and the
+       next frame starts with its beat 0
      - the input FIFO is emptied on both sides, and the beats accepted before
        ``s_axis_tready`` fell are lost with it. No beat is accepted while the
        ``clk`` domain is in reset. Registers in ``axil_clk`` keep their
@@ -367,9 +377,10 @@ Reset of one domain
      - the input FIFO's write side returns to reset and ``s_axis_tready`` is
        low
      - the FIFO's read side is emptied, and a frame that was open at the
-       input is dropped and counted. A frame counts as open while any of its
-       beats is still in the FIFO, even if its last beat was accepted before
-       the reset. Decoding and output go on
+       input is dropped and counted. The FIFO is judged when its flush
+       begins. A frame with a beat still in the FIFO then counts as open,
+       and a good frame whose beats have all left it is decoded. Decoding
+       and output go on
    * - ``axil_rst_n``
      - registers return to their reset values, and a transfer in flight is
        abandoned
