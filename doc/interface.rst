@@ -119,7 +119,11 @@ while the input FIFO is full and while ``CTRL.enable`` is 0. It is also low
 during a reset of ``rst_n`` or ``dmd_rst_n`` and until the FIFO has been
 emptied after it, as given in "Reset timing". The input FIFO holds 32 beats in
 its storage, and one more waits in its output register for the frame
-assembler.
+assembler. A start beat that waits for a free core is held in the
+dispatcher, and the beat behind it in the frame assembler, and
+``STATUS.input_pending`` does not show these two. With no core free, an
+empty input therefore accepts 35 beats from a frame's start beat on before
+``s_axis_tready`` falls.
 
 Decoded output
 --------------

@@ -242,8 +242,16 @@ synchronized in their own domains. ``rst_n`` enters ``dmd_clk`` first
 only that copy feeds the ``clk`` synchronizer (``u_core_reset_sync``). The
 ``clk`` domain therefore enters reset at the second ``clk`` edge after the
 ``dmd_clk`` edge at which ``s_axis_tready`` fell, whatever the phase of
-``rst_n`` against either clock. With ``test_mode`` high, each port drives its resets directly. The
-table shows how a reset of one domain reaches the others.
+``rst_n`` against either clock.
+
+With ``test_mode`` high, each port drives its resets directly. The bypass is
+the kit's ``sg13g2_mux2_1``, instantiated in ``ldpc_reset_sync`` so that
+synthesis keeps it apart from the gates around it, and case analysis on
+``test_mode`` then cuts the raw port from every register in ``func``. It
+selects a bypass input of its own, which is the port in every instance, so
+the ``clk`` copy of ``rst_n`` bypasses to ``rst_n`` and not to the
+``dmd_clk`` copy. The table shows how a reset of one domain reaches the
+others.
 
 .. list-table::
    :header-rows: 1
