@@ -3,6 +3,7 @@
 module top_register_file_tb;
 
   localparam real CLK_PERIOD = 8.474;
+  localparam real AXIL_PERIOD = 2.0 * CLK_PERIOD;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL = 8'h04;
@@ -17,7 +18,7 @@ module top_register_file_tb;
   localparam logic [7:0] ADDRESS_COUNT_CLEAR = 8'h28;
   localparam logic [7:0] ADDRESS_REVISION = 8'h2C;
 
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;  // release 1.1
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;  // release 1.3
 
   // CLOCKS, WITH ALIGNED RISING EDGES
   logic clk = 1'b1;
@@ -61,13 +62,24 @@ module top_register_file_tb;
   logic [2:0]  irq_status;
   logic [3:0]  core_busy = '0;
   logic        frame_open = 1'b0;
+  logic        input_pending = 1'b0;
   logic        event_done = 1'b0;
   logic        event_dropped = 1'b0;
   logic        event_parity = 1'b0;
 
+  // The register reset passes a synchronizer, as in the top.
+  logic register_rst_n;
+
+  ldpc_reset_sync u_register_reset_sync (
+    .clk      (axil_clk),
+    .test_mode(1'b0),
+    .rst_n_in (axil_rst_n),
+    .rst_n_out(register_rst_n)
+  );
+
   ldpc_register_file u_register_file (
     .axil_clk      (axil_clk),
-    .axil_rst_n    (axil_rst_n),
+    .axil_rst_n    (register_rst_n),
     .s_axil_awaddr (awaddr),
     .s_axil_awvalid(awvalid),
     .s_axil_awready(awready),
@@ -98,7 +110,8 @@ module top_register_file_tb;
     .parity_fails  (parity_fails),
     .irq_status    (irq_status),
     .core_busy     (core_busy),
-    .frame_open    (frame_open)
+    .frame_open    (frame_open),
+    .input_pending (input_pending)
   );
 
   ldpc_event_counters u_event_counters (
@@ -147,11 +160,28 @@ module top_register_file_tb;
   end
 
   // PROTOCOL CHECKS
-  bit axil_reset_before = 1'b1;
+  // Outputs are sampled before the edge, so a ready seen here is the ready of
+  // this edge's transfer. The synchronized reset falls at the second axil_clk
+  // edge after axil_rst_n, and the readies must be low from then on. bvalid
+  // and rvalid are low from the third edge, and the readies are high again
+  // within three cycles of the release.
+  int axil_reset_edges = 0;    // axil_clk edges since axil_rst_n fell
+  int axil_release_edges = 0;  // axil_clk edges since axil_rst_n rose
 
   always @(posedge axil_clk) begin
-    if (axil_reset_before && (awready || wready || arready || bvalid || rvalid)) begin
-      fail("ready or valid high during the register reset");
+    axil_reset_edges = axil_rst_n ? 0 : axil_reset_edges + 1;
+    axil_release_edges = axil_rst_n ? axil_release_edges + 1 : 0;
+    if ((awready || wready || arready) && !register_rst_n) begin
+      fail("ready high after the synchronized axil_rst_n fell");
+    end
+    if ((awready || wready || arready) && axil_reset_edges > 2) begin
+      fail($sformatf("ready high at axil_clk edge %0d after axil_rst_n fell", axil_reset_edges));
+    end
+    if ((bvalid || rvalid) && axil_reset_edges > 3) begin
+      fail($sformatf("bvalid or rvalid high at axil_clk edge %0d after axil_rst_n fell", axil_reset_edges));
+    end
+    if (axil_release_edges == 4 && !(awready && wready && arready)) begin
+      fail("readies not all high three axil_clk cycles after axil_rst_n rose");
     end
     if (bvalid && bresp != 2'b00) begin
       fail("bresp not OKAY");
@@ -159,8 +189,85 @@ module top_register_file_tb;
     if (rvalid && rresp != 2'b00) begin
       fail("rresp not OKAY");
     end
-    axil_reset_before = !axil_rst_n;
   end
+
+  // FULL-RATE TRAFFIC
+  // While traffic runs, a write and a read of MAX_ITER are held at every
+  // falling edge and the responses see random back-pressure. While it drains,
+  // each request is held until it is taken. After every register reset the
+  // first read is taken with the first write, so it returns the reset value,
+  // and every later read returns the written value.
+  typedef enum {TRAFFIC_OFF, TRAFFIC_RUN, TRAFFIC_DRAIN} traffic_t;
+
+  localparam logic [31:0] TRAFFIC_VALUE = 32'd21;
+
+  traffic_t traffic = TRAFFIC_OFF;
+  bit       traffic_checked = 1'b0;
+  bit       address_taken;
+  bit       data_taken;
+  bit       read_taken;
+  int       reads_since_reset = 0;
+  int       writes_since_reset = 0;
+  int       first_access_edge = 0;
+  int       traffic_resets = 0;
+
+  always @(negedge axil_clk) begin
+    if (traffic == TRAFFIC_RUN) begin
+      awaddr = ADDRESS_MAX_ITER;
+      awvalid = 1'b1;
+      wdata = TRAFFIC_VALUE;
+      wstrb = 4'hF;
+      wvalid = 1'b1;
+      araddr = ADDRESS_MAX_ITER;
+      arvalid = 1'b1;
+      bready = ($urandom % 4) != 0;
+      rready = ($urandom % 4) != 0;
+    end else if (traffic == TRAFFIC_DRAIN) begin
+      awvalid = awvalid && !address_taken;
+      wvalid = wvalid && !data_taken;
+      arvalid = arvalid && !read_taken;
+      bready = 1'b1;
+      rready = 1'b1;
+    end
+  end
+
+  always @(posedge axil_clk) begin
+    logic [31:0] wanted;
+    address_taken = awvalid && awready;
+    data_taken = wvalid && wready;
+    read_taken = arvalid && arready;
+    if (traffic == TRAFFIC_RUN && !register_rst_n) begin
+      traffic_checked = 1'b1;
+    end
+    if (!register_rst_n) begin
+      reads_since_reset = 0;
+      writes_since_reset = 0;
+    end else if (traffic_checked) begin
+      if (read_taken && reads_since_reset == 0 && axil_release_edges > first_access_edge) begin
+        first_access_edge = axil_release_edges;
+      end
+      if (rvalid && rready) begin
+        wanted = (reads_since_reset == 0) ? 32'd10 : TRAFFIC_VALUE;
+        expect_equal($sformatf("MAX_ITER read %0d after a register reset in traffic", reads_since_reset + 1),
+                     rdata, wanted);
+        reads_since_reset++;
+      end
+      if (bvalid && bready) begin
+        writes_since_reset++;
+      end
+    end
+  end
+
+  // Each reset port changes at a random point of the axil_clk period, never
+  // at an edge.
+  task automatic register_reset(input int cycles);
+    @(posedge axil_clk);
+    #(AXIL_PERIOD * $urandom_range(50, 950) / 1000.0);
+    axil_rst_n = 1'b0;
+    repeat (cycles) @(posedge axil_clk);
+    #(AXIL_PERIOD * $urandom_range(50, 950) / 1000.0);
+    axil_rst_n = 1'b1;
+  endtask
 
   // AXI4-LITE MASTER
   // Inputs change on the falling edge of axil_clk, and a ready seen there is
@@ -336,13 +443,24 @@ module top_register_file_tb;
     check_register("IRQ_ENABLE", ADDRESS_IRQ_ENABLE, 32'h7);
     check_register("IRQ_STATUS", ADDRESS_IRQ_STATUS, 32'h0);
 
-    // status inputs
+    // status inputs, each bit set and clear at least once
     core_busy = 4'b1010;
     frame_open = 1'b1;
+    input_pending = 1'b0;
     check_register("STATUS", ADDRESS_STATUS, 32'h10A);
     core_busy = 4'b0101;
     frame_open = 1'b0;
-    check_register("STATUS", ADDRESS_STATUS, 32'h005);
+    input_pending = 1'b1;
+    check_register("STATUS", ADDRESS_STATUS, 32'h205);
+    core_busy = 4'b0000;
+    check_register("STATUS with only input_pending", ADDRESS_STATUS, 32'h200);
+    core_busy = 4'b1111;
+    frame_open = 1'b1;
+    check_register("STATUS with every input set", ADDRESS_STATUS, 32'h30F);
+    core_busy = 4'b0000;
+    frame_open = 1'b0;
+    input_pending = 1'b0;
+    check_register("STATUS with every input clear", ADDRESS_STATUS, 32'h000);
 
     // a read and a write accepted together return the old value
     fork
@@ -457,6 +575,26 @@ module top_register_file_tb;
     check_register("REVISION after the register reset", ADDRESS_REVISION, REVISION_VALUE);
     expect_equal("irq after the register reset", 32'(irq), 32'd0);
 
+    // register resets in full-rate traffic
+    @(negedge axil_clk);
+    traffic = TRAFFIC_RUN;
+    for (int round = 0; round < 64; round++) begin
+      repeat ($urandom % 8) @(posedge axil_clk);
+      register_reset(3 + $urandom % 6);
+      traffic_resets++;
+      repeat (16 + $urandom % 8) @(posedge axil_clk);
+      if (reads_since_reset < 2 || writes_since_reset < 1) begin
+        fail($sformatf("%0d reads and %0d writes done after a register reset in traffic",
+                       reads_since_reset, writes_since_reset));
+      end
+    end
+    @(negedge axil_clk);
+    traffic = TRAFFIC_DRAIN;
+    while (awvalid || wvalid || arvalid || bvalid || rvalid) @(negedge axil_clk);
+    traffic = TRAFFIC_OFF;
+    traffic_checked = 1'b0;
+    check_register("MAX_ITER after traffic", ADDRESS_MAX_ITER, TRAFFIC_VALUE);
+
     // a clk reset clears them and keeps the registers
     write_register(ADDRESS_MAX_ITER, 32'd4);
     @(negedge clk);
@@ -469,6 +607,8 @@ module top_register_file_tb;
 
     $display("top_register_file_tb: events from %0d to %0d clk cycles around a clear, %0d in its cycle",
              earliest_event, latest_event, same_cycle_irq + same_cycle_count);
+    $display("top_register_file_tb: %0d register resets in traffic, first access after each at axil_clk edge %0d after the release at the latest",
+             traffic_resets, first_access_edge);
     if (errors != 0) begin
       $display("FAIL top_register_file_tb: %0d errors", errors);
       $fatal(1);
