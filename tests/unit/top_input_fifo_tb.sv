@@ -8,6 +8,15 @@ module top_input_fifo_tb #(
   parameter int  SEED = 1
 );
 
+  // A reset synchronizer acts at the second edge of its clock, or at the third
+  // when its first stage takes the new value late, which only the jittered
+  // synchronizer model shows.
+`ifdef LATE_CAPTURE
+  localparam int SYNC_EDGES = 3;
+`else
+  localparam int SYNC_EDGES = 2;
+`endif
+
   logic        dmd_clk = 1'b0;
   logic        clk = 1'b0;
   logic        dmd_rst_n = 1'b0;
@@ -24,31 +33,56 @@ module top_input_fifo_tb #(
   logic [2:0]  beat_user;
   logic        beat_last;
   logic        flush;
-  logic [1:0]  core_reset_at_write = 2'b00;  // rst_n through two dmd_clk stages, as in the top
 
-  always @(posedge dmd_clk) core_reset_at_write <= {core_reset_at_write[0], rst_n};
+  // RESETS, AS IN THE TOP
+  // rst_n reaches the read side only through its dmd_clk copy.
+  logic input_rst_n;          // dmd_rst_n in dmd_clk
+  logic core_rst_n_at_input;  // rst_n in dmd_clk
+  logic core_rst_n;           // rst_n in clk, taken from the dmd_clk copy
 
-  ldpc_input_fifo dut (
-    .dmd_clk      (dmd_clk),
-    .dmd_rst_n    (dmd_rst_n),
-    .enable       (enable),
-    .core_rst_n_at_write(core_reset_at_write[1]),
-    .s_axis_tdata (s_axis_tdata),
-    .s_axis_tuser (s_axis_tuser),
-    .s_axis_tlast (s_axis_tlast),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .beat_valid   (beat_valid),
-    .beat_ready   (beat_ready),
-    .beat_data    (beat_data),
-    .beat_user    (beat_user),
-    .beat_last    (beat_last),
-    .flush        (flush)
+  ldpc_reset_sync u_input_reset_sync (
+    .clk      (dmd_clk),
+    .test_mode(1'b0),
+    .rst_n_in (dmd_rst_n),
+    .rst_n_out(input_rst_n)
   );
 
-  // The write side runs slower than the read side first, then faster.
+  ldpc_reset_sync u_core_input_reset_sync (
+    .clk      (dmd_clk),
+    .test_mode(1'b0),
+    .rst_n_in (rst_n),
+    .rst_n_out(core_rst_n_at_input)
+  );
+
+  ldpc_reset_sync u_core_reset_sync (
+    .clk      (clk),
+    .test_mode(1'b0),
+    .rst_n_in (core_rst_n_at_input),
+    .rst_n_out(core_rst_n)
+  );
+
+  ldpc_input_fifo dut (
+    .dmd_clk            (dmd_clk),
+    .dmd_rst_n          (input_rst_n),
+    .enable             (enable),
+    .core_rst_n_at_write(core_rst_n_at_input),
+    .s_axis_tdata       (s_axis_tdata),
+    .s_axis_tuser       (s_axis_tuser),
+    .s_axis_tlast       (s_axis_tlast),
+    .s_axis_tvalid      (s_axis_tvalid),
+    .s_axis_tready      (s_axis_tready),
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .beat_valid         (beat_valid),
+    .beat_ready         (beat_ready),
+    .beat_data          (beat_data),
+    .beat_user          (beat_user),
+    .beat_last          (beat_last),
+    .flush              (flush),
+    .input_pending      ()
+  );
+
+  // The write side runs at its rated clock first, then faster than the read side.
   real dmd_period = DMD_PERIOD;
 
   always #(dmd_period / 2.0) dmd_clk = !dmd_clk;
@@ -71,13 +105,14 @@ module top_input_fifo_tb #(
   bit          flush_fell = 1'b0;
   bit          flush_since_read = 1'b0;
   bit          flush_before = 1'b1;
-  bit          dmd_reset_before = 1'b1;
   int          errors = 0;
   int          reads = 0;
   int          writes = 0;
   int          flushes = 0;
   int          reads_after_flush = 0;
   int          enable_low_age = 0;
+  int          dmd_reset_edges = 0;   // dmd_clk edges since dmd_rst_n fell
+  int          core_reset_edges = 0;  // dmd_clk edges since rst_n fell
 
   task automatic fail(input string message);
     errors++;
@@ -87,6 +122,8 @@ module top_input_fifo_tb #(
   endtask
 
   // WRITER
+  // Inputs are sampled before the edge, so s_axis_tready here is the ready of
+  // this edge's transfer.
   always @(posedge dmd_clk) begin
     bit accepted;
     accepted = s_axis_tvalid && s_axis_tready;
@@ -101,13 +138,27 @@ module top_input_fifo_tb #(
       end
     end
 
-    if (dmd_reset_before && s_axis_tready) begin
-      fail("tready high while the write side is in reset");
+    // ready against the resets
+    dmd_reset_edges = dmd_rst_n ? 0 : dmd_reset_edges + 1;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    if (s_axis_tready && !input_rst_n) begin
+      fail("tready high after the synchronized dmd_rst_n fell");
+    end
+    if (s_axis_tready && !core_rst_n_at_input) begin
+      fail("tready high after the dmd_clk copy of rst_n fell");
+    end
+    if (s_axis_tready && !core_rst_n) begin
+      fail("tready high while the read side is in reset");
+    end
+    if (s_axis_tready && dmd_reset_edges > SYNC_EDGES) begin
+      fail($sformatf("tready high at dmd_clk edge %0d after dmd_rst_n fell", dmd_reset_edges));
+    end
+    if (s_axis_tready && core_reset_edges > SYNC_EDGES) begin
+      fail($sformatf("tready high at dmd_clk edge %0d after rst_n fell", core_reset_edges));
     end
     if (enable_low_age > 3 && s_axis_tready) begin
       fail("tready high more than three cycles after enable fell");
     end
-    dmd_reset_before = !dmd_rst_n;
     enable_low_age = enable ? 0 : enable_low_age + 1;
 
     if (!s_axis_tvalid || accepted) begin
@@ -158,47 +209,73 @@ module top_input_fifo_tb #(
     beat_ready <= ($urandom % 100) < read_percent;
   end
 
-  // A clk reset must lower tready within two dmd_clk cycles of rst_n falling.
-  realtime clk_reset_at = 0.0;
-
-  always @(negedge rst_n) clk_reset_at = $realtime;
-
-  always @(posedge dmd_clk) begin
-    if (!rst_n && s_axis_tready && $realtime > clk_reset_at + 2.0 * dmd_period) begin
-      fail("tready still high two dmd_clk cycles after rst_n fell");
-    end
-  end
-
   // SEQUENCE
+  // Each reset port changes at a random point of its clock's period, never at
+  // an edge.
+  task automatic random_phase(input real period);
+    #(period * $urandom_range(50, 950) / 1000.0);
+  endtask
+
   task automatic dmd_reset(input int cycles);
-    @(negedge dmd_clk);
+    @(posedge dmd_clk);
+    random_phase(dmd_period);
     dmd_rst_n = 1'b0;
-    repeat (cycles) @(negedge dmd_clk);
+    repeat (cycles) @(posedge dmd_clk);
+    random_phase(dmd_period);
     dmd_rst_n = 1'b1;
   endtask
 
+  // rst_n is held for more than four clk cycles, which also spans two dmd_clk
+  // cycles at either speed, so that the clk domain sees it through dmd_clk.
   task automatic clk_reset(input int cycles);
-    @(negedge clk);
+    @(posedge clk);
+    random_phase(CLK_PERIOD);
     rst_n = 1'b0;
-    repeat (cycles) @(negedge clk);
+    repeat (cycles) @(posedge clk);
+    random_phase(CLK_PERIOD);
     rst_n = 1'b1;
   endtask
 
-  int seed;
-  int tready_rise_cycles;
-  int worst_rise = 0;
+  // RELEASE TO READY
+  // Counted in dmd_clk edges from the last release to the edge after which
+  // s_axis_tready is high, and as time in dmd_clk periods, per kind of reset.
+  int  seed;
+  int  release_edges[3];
+  real release_periods[3];
+  string release_name[3] = '{"dmd_rst_n", "rst_n", "both resets"};
 
-  task automatic measure_recovery();
-    tready_rise_cycles = 0;
-    while (!s_axis_tready && tready_rise_cycles < 200) begin
+  task automatic measure_release(input int kind);
+    realtime released_at;
+    real periods;
+    int edges;
+    released_at = $realtime;
+    edges = 0;
+    do begin
       @(posedge dmd_clk);
-      tready_rise_cycles++;
+      edges++;
+      @(negedge dmd_clk);
+    end while (!s_axis_tready && edges < 200);
+    if (!s_axis_tready) begin
+      fail($sformatf("tready still low %0d dmd_clk edges after the release of %s", edges, release_name[kind]));
     end
-    if (tready_rise_cycles >= 200) begin
-      fail("tready did not return after a reset");
+    if (edges > release_edges[kind]) begin
+      release_edges[kind] = edges;
     end
-    if (tready_rise_cycles > worst_rise) begin
-      worst_rise = tready_rise_cycles;
+    periods = ($realtime - dmd_period / 2.0 - released_at) / dmd_period;
+    if (periods > release_periods[kind]) begin
+      release_periods[kind] = periods;
+    end
+  endtask
+
+  task automatic report_release();
+    $display("top_input_fifo_tb: dmd %0.3f ns, clk %0.3f ns, %0d writes, %0d reads, %0d flushes, tready high at most %0d, %0d and %0d dmd_clk edges (%0.2f, %0.2f and %0.2f cycles) after the release of %s, %s and %s",
+             dmd_period, CLK_PERIOD, writes, reads, flushes,
+             release_edges[0], release_edges[1], release_edges[2],
+             release_periods[0], release_periods[1], release_periods[2],
+             release_name[0], release_name[1], release_name[2]);
+    for (int kind = 0; kind < 3; kind++) begin
+      release_edges[kind] = 0;
+      release_periods[kind] = 0.0;
     end
   endtask
 
@@ -213,10 +290,8 @@ module top_input_fifo_tb #(
     for (int round = 0; round < RESETS; round++) begin
       int kind;
       if (round == RESETS / 2) begin
-        $display("top_input_fifo_tb: dmd %0.3f ns, clk %0.3f ns, %0d writes, %0d reads, %0d flushes, tready back within %0d dmd_clk cycles",
-                 dmd_period, CLK_PERIOD, writes, reads, flushes, worst_rise);
+        report_release();
         dmd_period = FAST_DMD_PERIOD;
-        worst_rise = 0;
       end
       case (round % 4)
         0: begin read_percent = 80; write_percent = 80; end
@@ -227,20 +302,27 @@ module top_input_fifo_tb #(
       repeat (200 + $urandom % 400) @(posedge clk);
       kind = $urandom % 5;
       case (kind)
-        0, 1: dmd_reset(4 + $urandom % 8);
-        2, 3: clk_reset(4 + $urandom % 8);
+        0, 1: begin
+          dmd_reset(4 + $urandom % 8);
+          measure_release(0);
+        end
+        2, 3: begin
+          clk_reset(5 + $urandom % 8);
+          measure_release(1);
+        end
         default: begin
           fork
             dmd_reset(4 + $urandom % 8);
             begin
               repeat ($urandom % 6) @(posedge clk);
-              clk_reset(4 + $urandom % 8);
+              clk_reset(5 + $urandom % 8);
             end
           join
+          measure_release(2);
         end
       endcase
-      measure_recovery();
     end
+    report_release();
 
     // enable low holds tready low and loses nothing
     @(negedge dmd_clk);
@@ -262,8 +344,6 @@ module top_input_fifo_tb #(
     if (reads_after_flush < RESETS / 2) begin
       fail($sformatf("only %0d flushes were followed by reads", reads_after_flush));
     end
-    $display("top_input_fifo_tb: dmd %0.3f ns, clk %0.3f ns, %0d writes, %0d reads, %0d flushes, tready back within %0d dmd_clk cycles",
-             dmd_period, CLK_PERIOD, writes, reads, flushes, worst_rise);
     if (errors != 0) begin
       $display("FAIL top_input_fifo_tb: %0d errors", errors);
       $fatal(1);
