@@ -338,28 +338,110 @@ of a Gray pointer arrive within one cycle of each other.
 Unit tests
 ----------
 
-``tests/unit/top_input_fifo_tb.sv`` streams numbered beats through the FIFO,
-first with ``dmd_clk`` at 72 MHz and then at 200 MHz against ``clk`` at
-118 MHz, with random back-pressure on both sides and 1,500 resets of either
-side or both in mid-traffic. After each flush the first beat read must be the
-first beat written after the flush ended, and every other beat must follow
-its predecessor. It also checks ``s_axis_tready`` during and after each
-reset and with ``enable`` low. The bench passes ``rst_n`` through two
-``dmd_clk`` stages to ``core_rst_n_at_write``, as the top does, and
-``s_axis_tready`` must be low at every ``dmd_clk`` edge more than two
-periods after ``rst_n`` falls. A plain two-flop simulation cannot show
-misordered Gray bits, so the test is also run with
-``tests/unit/jitter/ldpc_sync_cell.sv`` in place of the synchronizer. That
-model captures a bit that changed within 1.5 ns before the edge as old or new
-at random.
+``make units`` runs three benches of the top's crossings after the datapath
+benches, through ``tests/unit/run.sh``, and CI runs it on every landing. A
+simulator failure or a missing pass line fails the target, and ``SEED``
+sets the simulator's seed (1 by default). The three runs take about a second
+together.
 
-``tests/unit/top_register_file_tb.sv`` runs the register file with the event
-counters behind it. It reads every register after reset, writes each
-writable field with the address first, the data first and both together,
-checks that read-only and undefined addresses ignore writes, and reads and
-writes one address in the same cycle. ``REVISION`` must read 0x0101 after
-reset, after writes of all ones and all zeros, and after the register reset.
-Events are pulsed on back-to-back ``clk`` cycles and at 0 to 9 ``clk``
-cycles around each ``IRQ_STATUS`` and ``COUNT_CLEAR`` write, on both phases,
-including the cycle of the clear. Resets of ``axil_clk`` and ``clk`` close the
-run.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - RTL under test
+   * - ``top_input_fifo``
+     - ``tests/unit/top_input_fifo_tb.sv``
+     - ``ldpc_input_fifo``, ``ldpc_reset_sync``, ``ldpc_sync_cell``
+   * - ``top_input_fifo_jitter``
+     - ``tests/unit/top_input_fifo_tb.sv``
+     - the same, with ``tests/unit/jitter/ldpc_sync_cell.sv`` in place of
+       ``ldpc_sync_cell``
+   * - ``top_register_file``
+     - ``tests/unit/top_register_file_tb.sv``
+     - ``ldpc_register_file``, ``ldpc_event_counters``, ``ldpc_reset_sync``,
+       ``ldpc_sync_cell``, ``ldpc_tie_cell`` with the kit's tie cells
+
+Input FIFO
+~~~~~~~~~~
+
+The bench builds the top's resets around the FIFO. ``dmd_rst_n`` and
+``rst_n`` each pass an ``ldpc_reset_sync`` into ``dmd_clk``, and the read
+side is reset by the ``dmd_clk`` copy of ``rst_n`` passed through a second
+``ldpc_reset_sync`` into ``clk``. Numbered beats stream through the FIFO,
+first with ``dmd_clk`` at 72 MHz and then at 200 MHz against ``clk`` at
+118 MHz, with random back-pressure on both sides and 1,500 resets of
+``dmd_rst_n``, ``rst_n`` or both in mid-traffic. Every reset port is
+asserted and released at a random phase of its clock.
+
+- After each flush the first beat read must be the first beat written after
+  the flush ended, and every other beat must follow its predecessor.
+- At every ``dmd_clk`` edge ``s_axis_tready`` must be low once the
+  synchronized ``dmd_rst_n`` or the ``dmd_clk`` copy of ``rst_n`` has fallen,
+  while the read side is in reset, and from the third edge after either port
+  falls. It must also be low more than three cycles after ``enable`` falls.
+- ``s_axis_tready`` must rise again within 200 ``dmd_clk`` cycles of each
+  release. The bench prints the longest time from the release of
+  ``dmd_rst_n``, of ``rst_n`` and of both to ``s_axis_tready`` high, for each
+  ``dmd_clk`` speed, with ``CTRL.enable`` high and the FIFO empty. It does not
+  hold that time to a bound.
+
+A plain two-flop simulation cannot show bits that arrive out of step, so the
+second run replaces the synchronizer with a model that captures a bit that
+changed within 1.5 ns before the edge as old or new at random. The bits of
+one Gray pointer can then arrive a cycle apart, and a reset synchronizer can
+act at the third edge, so in that run the ready checks that count edges from
+a port allow one edge more. The model delays a bit by one cycle at most. Because each side moves its pointer
+one step a cycle and compares pointers only for equality, neither run can
+tell a binary pointer crossing from a Gray one.
+
+At the rated clocks we measured these release times over 20 seeds, in
+``dmd_clk`` edges from the release to the edge after which
+``s_axis_tready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release of
+     - plain synchronizer
+     - late capture
+   * - ``dmd_rst_n``
+     - 13
+     - 15
+   * - ``rst_n``
+     - 12
+     - 14
+   * - both
+     - 13
+     - 15
+
+Register file
+~~~~~~~~~~~~~
+
+The bench runs the register file with the event counters behind it, and
+``axil_rst_n`` passes an ``ldpc_reset_sync`` as in the top. ``rst_n`` drives
+the counters directly.
+
+- Every register is read after reset. Each writable field is written with
+  the address first, the data first and both together, read-only and
+  undefined addresses must ignore writes, and a read and a write of one
+  address taken together must return the old value.
+- ``REVISION`` must read 0x0103 after reset, after writes of all ones and all
+  zeros, and after the register reset. ``STATUS`` is read with each of
+  ``core_busy``, ``frame_open`` (bit 8) and ``input_pending`` (bit 9) set and
+  clear.
+- Events are pulsed on back-to-back ``clk`` cycles and at 0 to 9 ``clk``
+  cycles around each ``IRQ_STATUS`` and ``COUNT_CLEAR`` write, on both
+  phases, including the cycle of the clear.
+- At every ``axil_clk`` edge ``s_axil_awready``, ``s_axil_wready`` and
+  ``s_axil_arready`` must be low from the second edge after ``axil_rst_n``
+  falls, and ``s_axil_bvalid`` and ``s_axil_rvalid`` from the third. The three
+  readies must be high three cycles after the release.
+- 64 register resets at random phases are applied in full-rate traffic, in
+  which a write and a read of ``MAX_ITER`` are always offered and
+  ``s_axil_bready`` and ``s_axil_rready`` are random. The first read after
+  each reset is taken with the first write, in the first cycle in which the
+  readies are high, and must return the reset value. Every later read must
+  return the written value.
+- A ``clk`` reset closes the run. It must clear the counters and
+  ``IRQ_STATUS`` and keep the registers.
