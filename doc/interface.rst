@@ -419,7 +419,7 @@ On release, each synchronized reset rises at the second edge of its clock
 after its input rises, so the ``clk`` domain leaves reset two ``clk`` edges
 after the ``dmd_clk`` copy of ``rst_n`` has risen. After ``rst_n`` or
 ``dmd_rst_n`` is released, ``s_axis_tready`` stays low until both sides of
-the input FIFO have been emptied, which takes at most RELEASE_BOUND
+the input FIFO have been emptied, which takes at most 20
 ``dmd_clk`` cycles at the rated clocks. After ``axil_rst_n`` is released,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` rise within
 three ``axil_clk`` cycles. A transfer offered in the first cycle after any

@@ -9,7 +9,7 @@ sram_models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 cell_models=("$root/tests/unit/models/sg13g2_slgcp_1.sv")
-tie_models=(
+kit_cells=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 )
@@ -33,17 +33,17 @@ for bench in $benches; do
         ldpc_decision_store | ldpc_check_unit | ldpc_variable_unit)
             sources+=("$rtl/${bench}.sv" "$rtl/ldpc_clock_gate.sv" "${cell_models[@]}") ;;
         top_input_fifo)
-            sources+=("$rtl/ldpc_input_fifo.sv" "$rtl/ldpc_reset_sync.sv" "$rtl/ldpc_sync_cell.sv") ;;
+            sources+=("$rtl/ldpc_input_fifo.sv" "$rtl/ldpc_reset_sync.sv" "$rtl/ldpc_sync_cell.sv" "${kit_cells[@]}") ;;
         top_input_fifo_jitter)
             # The same bench with a synchronizer model that takes a late change
             # at random, so that Gray bits and resets arrive out of step.
             top=top_input_fifo_tb
             defines+=(${SIM_DEFINE_FLAG}LATE_CAPTURE)
             sources=("$root/tests/unit/top_input_fifo_tb.sv" "$rtl/ldpc_input_fifo.sv" "$rtl/ldpc_reset_sync.sv"
-                "$root/tests/unit/jitter/ldpc_sync_cell.sv") ;;
+                "$root/tests/unit/jitter/ldpc_sync_cell.sv" "${kit_cells[@]}") ;;
         top_register_file)
             sources+=("$rtl/ldpc_register_file.sv" "$rtl/ldpc_event_counters.sv" "$rtl/ldpc_reset_sync.sv"
-                "$rtl/ldpc_sync_cell.sv" "$rtl/ldpc_tie_cell.sv" "${tie_models[@]}") ;;
+                "$rtl/ldpc_sync_cell.sv" "$rtl/ldpc_tie_cell.sv" "${kit_cells[@]}") ;;
         *) sources+=("$rtl/${bench}.sv") ;;
     esac
 

@@ -41,24 +41,27 @@ module top_input_fifo_tb #(
   logic core_rst_n;           // rst_n in clk, taken from the dmd_clk copy
 
   ldpc_reset_sync u_input_reset_sync (
-    .clk      (dmd_clk),
-    .test_mode(1'b0),
-    .rst_n_in (dmd_rst_n),
-    .rst_n_out(input_rst_n)
+    .clk         (dmd_clk),
+    .test_mode   (1'b0),
+    .rst_n_in    (dmd_rst_n),
+    .rst_n_bypass(dmd_rst_n),
+    .rst_n_out   (input_rst_n)
   );
 
   ldpc_reset_sync u_core_input_reset_sync (
-    .clk      (dmd_clk),
-    .test_mode(1'b0),
-    .rst_n_in (rst_n),
-    .rst_n_out(core_rst_n_at_input)
+    .clk         (dmd_clk),
+    .test_mode   (1'b0),
+    .rst_n_in    (rst_n),
+    .rst_n_bypass(rst_n),
+    .rst_n_out   (core_rst_n_at_input)
   );
 
   ldpc_reset_sync u_core_reset_sync (
-    .clk      (clk),
-    .test_mode(1'b0),
-    .rst_n_in (core_rst_n_at_input),
-    .rst_n_out(core_rst_n)
+    .clk         (clk),
+    .test_mode   (1'b0),
+    .rst_n_in    (core_rst_n_at_input),
+    .rst_n_bypass(rst_n),
+    .rst_n_out   (core_rst_n)
   );
 
   ldpc_input_fifo dut (

@@ -71,10 +71,11 @@ module top_register_file_tb;
   logic register_rst_n;
 
   ldpc_reset_sync u_register_reset_sync (
-    .clk      (axil_clk),
-    .test_mode(1'b0),
-    .rst_n_in (axil_rst_n),
-    .rst_n_out(register_rst_n)
+    .clk         (axil_clk),
+    .test_mode   (1'b0),
+    .rst_n_in    (axil_rst_n),
+    .rst_n_bypass(axil_rst_n),
+    .rst_n_out   (register_rst_n)
   );
 
   ldpc_register_file u_register_file (
