@@ -101,7 +101,7 @@ module ldpc_tb;
     localparam logic [7:0] REG_UNDEFINED      = 8'h30;
 
     localparam logic [31:0] ID_VALUE       = 32'h4C44_5043;
-    localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;    // major 1, minor 2
+    localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;    // major 1, minor 3
 
     localparam int EVENT_DONE    = 1;
     localparam int EVENT_DROPPED = 2;
@@ -183,23 +183,28 @@ module ldpc_tb;
     // Each shadow follows a reset port like a two-stage synchronizer. A port is
     // checked only from the second edge after the synchronized reset acts until
     // the edge that releases it, which leaves the design one edge of slack.
+    // rst_n reaches clk only through its copy in dmd_clk, so the clk shadow
+    // samples the dmd_clk shadow of rst_n and not the port.
     logic [2:0] clk_reset_shadow;
     logic [2:0] axil_reset_shadow;
     logic [2:0] dmd_reset_shadow;
+    logic [2:0] core_reset_at_dmd;
     logic [2:0] clk_reset_at_dmd;
     logic       clk_in_reset;
     logic       axil_in_reset;
     logic       dmd_in_reset;
+    logic       core_input_in_reset;
 
     initial begin
         clk_reset_shadow = 3'b111;
         axil_reset_shadow = 3'b111;
         dmd_reset_shadow = 3'b111;
+        core_reset_at_dmd = 3'b111;
         clk_reset_at_dmd = 3'b000;
     end
 
     always @(posedge clk) begin
-        clk_reset_shadow <= {clk_reset_shadow[1:0], rst_n};
+        clk_reset_shadow <= {clk_reset_shadow[1:0], core_reset_at_dmd[1]};
     end
 
     always @(posedge axil_clk) begin
@@ -208,15 +213,17 @@ module ldpc_tb;
 
     always @(posedge dmd_clk) begin
         dmd_reset_shadow <= {dmd_reset_shadow[1:0], dmd_rst_n};
+        core_reset_at_dmd <= {core_reset_at_dmd[1:0], rst_n};
         clk_reset_at_dmd <= {clk_reset_at_dmd[1:0], clk_in_reset};
     end
 
     assign clk_in_reset = !clk_reset_shadow[1] && !clk_reset_shadow[2];
     assign axil_in_reset = !axil_reset_shadow[1] && !axil_reset_shadow[2];
     assign dmd_in_reset = !dmd_reset_shadow[1] && !dmd_reset_shadow[2];
+    assign core_input_in_reset = !core_reset_at_dmd[1] && !core_reset_at_dmd[2];
 
     always @(posedge dmd_clk) begin
-        if (checks_armed && s_axis_tready && (dmd_in_reset || (&clk_reset_at_dmd))) begin
+        if (checks_armed && s_axis_tready && (dmd_in_reset || core_input_in_reset || (&clk_reset_at_dmd))) begin
             fail("s_axis_tready high while the input or the decoder is in reset");
         end
     end
