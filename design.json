@@ -84,6 +84,7 @@
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_dmd",
+      "+test=reset_entry +seed=5",
       "+test=workload"
     ]
   },

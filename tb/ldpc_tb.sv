@@ -452,6 +452,7 @@ module ldpc_tb;
     bit          input_blocked;      // CTRL.enable is 0, so no beat may be taken
     realtime     beat_taken_time;    // latest beat taken at s_axis
     realtime     ready_seen_time;    // latest dmd_clk edge with s_axis_tready high
+    int          beats_taken;        // every beat taken at s_axis, lost ones included
 
     // Input frame tracking, as the frame rules of the input stream define it
     typedef enum int {INPUT_IDLE, INPUT_FRAME, INPUT_DISCARD} input_state_t;
@@ -540,6 +541,7 @@ module ldpc_tb;
             end
             source_presenting = 1'b0;
             beat_taken_time = $realtime;
+            beats_taken++;
             input_beat_taken(source_beat, source_transfer);
         end
         if (!source_presenting && !source_pause && source_queue.size() > 0) begin
@@ -608,6 +610,7 @@ module ldpc_tb;
     int          sink_ready_percent;
     bit          sink_armed;
     bit          sink_ignore;        // beats offered during a reset of clk belong to lost frames
+    bit          sink_stopped;       // m_axis_tready held low whatever is offered
     int          sink_beat;
     bit          output_waiting;
     logic [38:0] output_held;
@@ -624,6 +627,9 @@ module ldpc_tb;
                 // Phase 0 is the clk edge that is also a rising axil_clk edge.
                 ready = (phase == 0) == !axil_edge;
             end
+        end
+        if (sink_stopped) begin
+            ready = 1'b0;
         end
         m_axis_tready <= ready;
     end
@@ -1588,6 +1594,519 @@ module ldpc_tb;
         check_counters("after the dmd_clk reset");
     endtask
 
+    // RUN: RESET ENTRY
+    // Each reset falls at a random phase while its port is offered a transfer
+    // at every edge. The logs hold the ports as sampled at each edge, before
+    // the edge acts, and are judged once the reset has ended.
+    localparam int ENTRY_RESETS = 16;
+
+    bit         entry_logging;
+    realtime    dmd_log_time [$];
+    bit         dmd_log_valid [$];
+    bit         dmd_log_ready [$];
+    realtime    clk_log_time [$];
+    bit         clk_log_output [$];       // m_axis_tvalid
+    bit         clk_log_taken [$];        // m_axis_tvalid and m_axis_tready
+    bit         clk_log_irq [$];
+    realtime    axil_log_time [$];
+    logic [2:0] axil_log_valid [$];       // awvalid, wvalid, arvalid
+    logic [2:0] axil_log_ready [$];       // awready, wready, arready
+    logic [1:0] axil_log_response [$];    // bvalid, rvalid
+
+    always @(posedge dmd_clk) begin
+        if (entry_logging) begin
+            dmd_log_time.push_back($realtime);
+            dmd_log_valid.push_back(s_axis_tvalid);
+            dmd_log_ready.push_back(s_axis_tready);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (entry_logging) begin
+            clk_log_time.push_back($realtime);
+            clk_log_output.push_back(m_axis_tvalid);
+            clk_log_taken.push_back(m_axis_tvalid && m_axis_tready);
+            clk_log_irq.push_back(irq);
+        end
+    end
+
+    always @(posedge axil_clk) begin
+        if (entry_logging) begin
+            axil_log_time.push_back($realtime);
+            axil_log_valid.push_back({s_axil_awvalid, s_axil_wvalid, s_axil_arvalid});
+            axil_log_ready.push_back({s_axil_awready, s_axil_wready, s_axil_arready});
+            axil_log_response.push_back({s_axil_bvalid, s_axil_rvalid});
+        end
+    end
+
+    function automatic void start_entry_log();
+        dmd_log_time.delete();
+        dmd_log_valid.delete();
+        dmd_log_ready.delete();
+        clk_log_time.delete();
+        clk_log_output.delete();
+        clk_log_taken.delete();
+        clk_log_irq.delete();
+        axil_log_time.delete();
+        axil_log_valid.delete();
+        axil_log_ready.delete();
+        axil_log_response.delete();
+        entry_logging = 1'b1;
+    endfunction
+
+    // Index of the first logged edge later than a moment.
+    function automatic int edge_after(realtime times [$], realtime moment);
+        foreach (times[i]) begin
+            if (times[i] > moment) begin
+                return i;
+            end
+        end
+        return times.size();
+    endfunction
+
+    // Waits a random time inside one period after an edge, never on an edge.
+    task automatic random_phase(input int period_ps);
+        #(real'($urandom_range(period_ps - 1, 1)) * 0.001);
+    endtask
+
+    // Offers the start of a frame with no end and returns once a random
+    // number of its beats has been taken, so the input runs at full rate.
+    task automatic stream_into_reset(input int frame);
+        int target;
+        send_part(frame, 0, 64, 1'b1, -1, -1);
+        target = beats_taken + int'($urandom_range(28, 6));
+        while (beats_taken < target) begin
+            @(posedge dmd_clk);
+        end
+    endtask
+
+    // Three beats outside any frame follow the one on the port. That beat and
+    // the first filler cover the two edges at which the input may still take a
+    // beat, and the others stay offered through the reset. The spare filler
+    // keeps the next frame's first beat out of a design that takes one beat
+    // too many.
+    task automatic offer_fillers(input int frame);
+        flush_source();
+        send_part(frame, 100, 3, 1'b0, -1, -1);
+    endtask
+
+    // ENTRY TOTALS
+    int entry_resets;
+    int core_early;            // beats taken after rst_n fell, before the clk domain entered reset
+    int core_late;             // beats taken once the clk domain was in reset
+    int core_ready_high;       // dmd_clk edges from the third after the fall with s_axis_tready high
+    int core_output_misses;    // resets at which m_axis_tvalid fell at another edge
+    int core_irq_misses;       // resets at which irq fell outside its window
+    int input_early;           // beats taken at the first two dmd_clk edges after dmd_rst_n fell
+    int input_late;            // beats taken from the third edge
+    int register_early;        // transfers taken at the first two axil_clk edges after axil_rst_n fell
+    int register_late;         // transfers taken from the third edge
+    int register_response_high;    // axil_clk edges from the fourth with bvalid or rvalid high
+
+    function automatic bit full_rate_before(int first, string what);
+        if (first < 4) begin
+            fail({"bench error: the log starts too late before ", what});
+            return 1'b0;
+        end
+        for (int i = first - 4; i < first; i++) begin
+            if (!(dmd_log_valid[i] && dmd_log_ready[i])) begin
+                fail({"bench error: the input was not at full rate before ", what});
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // RST_N
+    // The clk domain is in reset from the clk edge before the one at which
+    // m_axis_tvalid falls with m_axis_tready low. It must fall at the third clk
+    // edge after the second dmd_clk edge after rst_n falls, or at the second if
+    // a clk edge coincides with that dmd_clk edge. irq falls with IRQ_STATUS,
+    // from the same edge to one axil_clk cycle later.
+    task automatic judge_core_reset(input int index, input realtime fall, input realtime rise);
+        int      first_dmd;
+        int      release_dmd;
+        int      next_clk;
+        bit      tied;
+        int      expected;
+        int      first_clk;
+        int      release_clk;
+        int      fell;
+        int      irq_fell;
+        int      early;
+        int      late;
+        int      ready_high;
+        realtime entered;
+        realtime window_end;
+        string   note;
+
+        first_dmd = edge_after(dmd_log_time, fall);
+        release_dmd = edge_after(dmd_log_time, rise) + 1;
+        if (release_dmd >= dmd_log_time.size()) begin
+            fail("bench error: the dmd_clk log ends before the rst_n reset");
+            return;
+        end
+        if (!full_rate_before(first_dmd, "rst_n fell")) begin
+            return;
+        end
+        next_clk = edge_after(clk_log_time, dmd_log_time[first_dmd + 1]);
+        tied = (next_clk > 0) && (clk_log_time[next_clk - 1] == dmd_log_time[first_dmd + 1]);
+        expected = next_clk + 2;
+        release_clk = edge_after(clk_log_time, dmd_log_time[release_dmd]) + 1;
+        first_clk = edge_after(clk_log_time, fall);
+        if (release_clk >= clk_log_time.size()) begin
+            fail("bench error: the clk log ends before the rst_n reset");
+            return;
+        end
+        window_end = clk_log_time[release_clk];
+        if (!clk_log_output[first_clk] || !clk_log_irq[first_clk]) begin
+            fail("bench error: no output waiting, or irq low, as rst_n fell");
+            return;
+        end
+
+        fell = -1;
+        irq_fell = -1;
+        for (int i = first_clk; i < release_clk; i++) begin
+            if (clk_log_taken[i]) begin
+                fail("bench error: an output beat was taken during the rst_n reset");
+                return;
+            end
+            if (fell < 0 && !clk_log_output[i + 1]) begin
+                fell = i;
+            end
+            if (irq_fell < 0 && !clk_log_irq[i + 1]) begin
+                irq_fell = i;
+            end
+        end
+        entered = (fell > 0) ? clk_log_time[fell - 1] : window_end;
+
+        early = 0;
+        late = 0;
+        ready_high = 0;
+        for (int i = first_dmd; i < dmd_log_time.size() && dmd_log_time[i] <= window_end; i++) begin
+            if (!dmd_log_valid[i]) begin
+                fail("bench error: s_axis_tvalid fell during the rst_n reset");
+            end
+            if (dmd_log_valid[i] && dmd_log_ready[i]) begin
+                if (dmd_log_time[i] >= entered) begin
+                    late++;
+                end else begin
+                    early++;
+                end
+                if (i >= first_dmd + 2) begin
+                    ready_high++;
+                end
+            end
+        end
+
+        note = "";
+        if (tied) begin
+            note = ", which a clk edge coincides with";
+        end
+        $display("rst_n reset %0d: %0d beats taken after the fall, %0d once the clk domain was in reset; m_axis_tvalid fell at clk edge %0d and irq at %0d after the second dmd_clk edge%s",
+            index, early + late, late, (fell < 0) ? -1 : fell - next_clk + 1,
+            (irq_fell < 0) ? -1 : irq_fell - next_clk + 1, note);
+        core_early += early;
+        core_late += late;
+        core_ready_high += ready_high;
+        if (!(fell == expected || (tied && fell == expected - 1))) begin
+            core_output_misses++;
+        end
+        if (irq_fell < 0 || irq_fell < expected - int'(tied) || irq_fell > expected + 2) begin
+            core_irq_misses++;
+        end
+    endtask
+
+    // DMD_RST_N
+    task automatic judge_input_reset(input int index, input realtime fall, input realtime rise);
+        int first;
+        int release_edge;
+        int early;
+        int late;
+        first = edge_after(dmd_log_time, fall);
+        release_edge = edge_after(dmd_log_time, rise) + 1;
+        if (release_edge >= dmd_log_time.size()) begin
+            fail("bench error: the dmd_clk log ends before the dmd_rst_n reset");
+            return;
+        end
+        if (!full_rate_before(first, "dmd_rst_n fell")) begin
+            return;
+        end
+        early = 0;
+        late = 0;
+        for (int i = first; i <= release_edge; i++) begin
+            if (!dmd_log_valid[i]) begin
+                fail("bench error: s_axis_tvalid fell during the dmd_rst_n reset");
+            end
+            if (dmd_log_valid[i] && dmd_log_ready[i]) begin
+                if (i < first + 2) begin
+                    early++;
+                end else begin
+                    late++;
+                end
+            end
+        end
+        $display("dmd_rst_n reset %0d: %0d beats taken at the first two dmd_clk edges, %0d from the third", index, early, late);
+        input_early += early;
+        input_late += late;
+    endtask
+
+    // AXIL_RST_N
+    // bvalid and rvalid are registers, so they are judged one edge later than
+    // the readies.
+    task automatic judge_register_reset(input int index, input realtime fall, input realtime rise);
+        int first;
+        int release_edge;
+        int early;
+        int late;
+        int response_high;
+        int earlier;
+        logic [2:0] taken;
+        first = edge_after(axil_log_time, fall);
+        release_edge = edge_after(axil_log_time, rise) + 1;
+        if (first < 4 || release_edge + 1 >= axil_log_time.size()) begin
+            fail("bench error: the axil_clk log does not span the axil_rst_n reset");
+            return;
+        end
+        earlier = 0;
+        for (int i = first - 4; i < first; i++) begin
+            earlier += $countones(axil_log_valid[i] & axil_log_ready[i]);
+        end
+        if (earlier == 0) begin
+            fail("bench error: no register transfer in the four edges before axil_rst_n fell");
+        end
+        early = 0;
+        late = 0;
+        response_high = 0;
+        for (int i = first; i <= release_edge + 1; i++) begin
+            if (i <= release_edge && axil_log_valid[i] != 3'b111) begin
+                fail("bench error: a register valid fell during the axil_rst_n reset");
+            end
+            taken = axil_log_valid[i] & axil_log_ready[i];
+            if (i < first + 2) begin
+                early += $countones(taken);
+            end else if (i <= release_edge) begin
+                late += $countones(taken);
+            end
+            if (i >= first + 3 && axil_log_response[i] != 2'b00) begin
+                response_high++;
+            end
+        end
+        $display("axil_rst_n reset %0d: %0d transfers taken at the first two axil_clk edges, %0d from the third, %0d edges with bvalid or rvalid high from the fourth",
+            index, early, late, response_high);
+        register_early += early;
+        register_late += late;
+        register_response_high += response_high;
+    endtask
+
+    // REGISTER TRAFFIC
+    // Writes to an undefined address and reads of ID, with every valid and
+    // ready of the master held high.
+    bit register_streaming;
+    bit register_stopping;
+    int register_writes;
+    int register_reads;
+
+    always @(posedge axil_clk) begin
+        logic [2:0] taken;
+        if (register_streaming) begin
+            if (s_axil_bvalid && s_axil_bready) begin
+                register_writes++;
+                if (s_axil_bresp != 2'b00) begin
+                    fail($sformatf("write in register traffic: bresp %0d", s_axil_bresp));
+                end
+            end
+            if (s_axil_rvalid && s_axil_rready) begin
+                register_reads++;
+                if (s_axil_rdata != ID_VALUE || s_axil_rresp != 2'b00) begin
+                    fail($sformatf("ID read in register traffic: %h, rresp %0d", s_axil_rdata, s_axil_rresp));
+                end
+            end
+            if (register_stopping) begin
+                taken = {s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready, s_axil_arvalid && s_axil_arready};
+                #(DRIVE_DELAY);
+                if (taken[2]) begin
+                    s_axil_awvalid = 1'b0;
+                end
+                if (taken[1]) begin
+                    s_axil_wvalid = 1'b0;
+                end
+                if (taken[0]) begin
+                    s_axil_arvalid = 1'b0;
+                end
+            end
+        end
+    end
+
+    // RESETS INTO TRAFFIC
+    // Each round resets the input into a frame, lets the next frame through
+    // to its last output beat and resets the decoder into another frame while
+    // that beat waits. The frame after each dmd_rst_n is therefore also the
+    // first after the rst_n before it.
+    task automatic entry_rounds(input int settings);
+        realtime fall;
+        realtime rise;
+        int held;
+        for (int index = 0; index < ENTRY_RESETS; index++) begin
+            // dmd_rst_n
+            start_entry_log();
+            stream_into_reset(settings + index % 4);
+            random_phase(13888);
+            fall = $realtime;
+            dmd_rst_n = 1'b0;
+            offer_fillers(settings);
+            if (input_state == INPUT_FRAME) begin
+                drop_event();
+            end
+            input_state = INPUT_IDLE;
+            held = send_frame(settings + (index + 1) % 4, "i1o1e0");
+            transfer_hold_last[held] = 1'b1;
+            repeat ($urandom_range(8, 4)) @(posedge dmd_clk);
+            random_phase(13888);
+            rise = $realtime;
+            dmd_rst_n = 1'b1;
+            repeat (4) @(posedge dmd_clk);
+            entry_logging = 1'b0;
+            judge_input_reset(index, fall, rise);
+
+            while (!(expected_transfers.size() > 0 && expected_transfers[0] == held && sink_beat == 31 && m_axis_tvalid)) begin
+                @(posedge clk);
+            end
+            sink_stopped = 1'b1;
+
+            // rst_n
+            start_entry_log();
+            stream_into_reset(settings + (index + 2) % 4);
+            random_phase(13888);
+            fall = $realtime;
+            rst_n = 1'b0;
+            input_ignore = 1'b1;
+            sink_ignore = 1'b1;
+            offer_fillers(settings);
+            expected_transfers.delete();
+            sink_beat = 0;
+            input_state = INPUT_IDLE;
+            expected_done = 0;
+            expected_dropped = 0;
+            expected_parity_fails = 0;
+            expected_irq_status = 3'd0;
+            repeat ($urandom_range(16, 10)) @(posedge clk);
+            random_phase(8474);
+            rise = $realtime;
+            rst_n = 1'b1;
+            input_ignore = 1'b0;
+            sink_ignore = 1'b0;
+            repeat (2) @(posedge dmd_clk);
+            repeat (4) @(posedge clk);
+            entry_logging = 1'b0;
+            sink_stopped = 1'b0;
+            judge_core_reset(index, fall, rise);
+            entry_resets++;
+        end
+
+        held = send_frame(settings, "i1o1e0");
+        wait_drained();
+        check_counters("after the rst_n and dmd_rst_n resets");
+    endtask
+
+    task automatic entry_register_resets();
+        realtime fall;
+        realtime rise;
+        int writes;
+        int reads;
+        int waited;
+        @(posedge axil_clk);
+        #(DRIVE_DELAY);
+        s_axil_awaddr = REG_UNDEFINED;
+        s_axil_wdata = 32'hFFFF_FFFF;
+        s_axil_wstrb = 4'hF;
+        s_axil_araddr = REG_ID;
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_arvalid = 1'b1;
+        register_streaming = 1'b1;
+
+        for (int index = 0; index < ENTRY_RESETS; index++) begin
+            start_entry_log();
+            repeat ($urandom_range(8, 5)) @(posedge axil_clk);
+            random_phase(16948);
+            fall = $realtime;
+            axil_rst_n = 1'b0;
+            irq_enable_value = 3'd0;
+            ctrl_enable = 1'b1;
+            repeat ($urandom_range(8, 4)) @(posedge axil_clk);
+            random_phase(16948);
+            rise = $realtime;
+            axil_rst_n = 1'b1;
+
+            // a write and a read answered after the release
+            repeat (3) @(posedge axil_clk);
+            writes = register_writes;
+            reads = register_reads;
+            waited = 0;
+            while ((register_writes == writes || register_reads == reads) && waited < 16) begin
+                @(posedge axil_clk);
+                waited++;
+            end
+            entry_logging = 1'b0;
+            if (register_writes == writes || register_reads == reads) begin
+                fail($sformatf("no register write and read answered within 16 axil_clk cycles after axil_rst_n reset %0d", index));
+            end
+            judge_register_reset(index, fall, rise);
+        end
+
+        register_stopping = 1'b1;
+        while (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid || s_axil_bvalid || s_axil_rvalid) begin
+            @(posedge axil_clk);
+        end
+        register_streaming = 1'b0;
+        register_stopping = 1'b0;
+        #(DRIVE_DELAY);
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+    endtask
+
+    task automatic run_reset_entry();
+        int settings;
+        load_case("settings", '{"i1o1e0"}, settings);
+        reg_write(REG_IRQ_ENABLE, 32'h2);
+        write_settings(1, 1, 1'b0);
+        entry_rounds(settings);
+        entry_register_resets();
+        check_counters("after the axil_rst_n resets");
+
+        $display("rst_n: %0d resets, %0d beats taken after the fall, %0d once the clk domain was in reset, %0d dmd_clk edges with s_axis_tready high from the third, m_axis_tvalid off its edge in %0d, irq in %0d",
+            entry_resets, core_early + core_late, core_late, core_ready_high, core_output_misses, core_irq_misses);
+        $display("dmd_rst_n: %0d resets, %0d beats taken at the first two edges, %0d from the third",
+            entry_resets, input_early, input_late);
+        $display("axil_rst_n: %0d resets, %0d transfers taken at the first two edges, %0d from the third, %0d responses from the fourth",
+            ENTRY_RESETS, register_early, register_late, register_response_high);
+        if (core_late != 0) begin
+            fail($sformatf("%0d beats taken at s_axis once the clk domain was in reset", core_late));
+        end
+        if (core_ready_high != 0) begin
+            fail($sformatf("s_axis_tready high at %0d dmd_clk edges from the third after rst_n fell", core_ready_high));
+        end
+        if (core_output_misses != 0) begin
+            fail($sformatf("m_axis_tvalid fell off the third clk edge after the rst_n copy in %0d of %0d resets",
+                core_output_misses, entry_resets));
+        end
+        if (core_irq_misses != 0) begin
+            fail($sformatf("irq fell outside its window in %0d of %0d rst_n resets", core_irq_misses, entry_resets));
+        end
+        if (input_late != 0) begin
+            fail($sformatf("%0d beats taken at s_axis from the third dmd_clk edge after dmd_rst_n fell", input_late));
+        end
+        if (register_late != 0) begin
+            fail($sformatf("%0d register transfers taken from the third axil_clk edge after axil_rst_n fell", register_late));
+        end
+        if (register_response_high != 0) begin
+            fail($sformatf("bvalid or rvalid high at %0d axil_clk edges from the fourth after axil_rst_n fell", register_response_high));
+        end
+    endtask
+
     // RUN: WORKLOAD
     // Sends one frame of each rate, fastest first, and returns their
     // latencies from the last input beat to the first output beat. A frame
@@ -1831,6 +2350,11 @@ module ldpc_tb;
         sink_ready_percent = 100;
         sink_armed = 1'b0;
         sink_ignore = 1'b0;
+        sink_stopped = 1'b0;
+        beats_taken = 0;
+        entry_logging = 1'b0;
+        register_streaming = 1'b0;
+        register_stopping = 1'b0;
         sink_beat = 0;
         output_waiting = 1'b0;
         output_held = '0;
@@ -1853,6 +2377,7 @@ module ldpc_tb;
         case (test_name)
             "settings": watchdog_cycles = 60000;
             "workload": watchdog_cycles = 80000;
+            "reset_entry": watchdog_cycles = 60000;
             default:    watchdog_cycles = 40000;
         endcase
 
@@ -1880,6 +2405,7 @@ module ldpc_tb;
             "registers":    run_registers();
             "reset_clk":    run_reset_clk();
             "reset_dmd":    run_reset_dmd();
+            "reset_entry":  run_reset_entry();
             "workload":     run_workload();
             default:        fail({"unknown test ", test_name});
         endcase
