@@ -24,6 +24,27 @@ name = "late_input_pending"
 build = "python3 tests/faults/late_input_pending.py rtl/ldpc_input_fifo.sv"
 fails = "bench"
 
+# The clk reset synchronizer samples rst_n again, so the clk domain enters
+# reset before s_axis_tready falls and reset_entry counts beats taken after it.
+[[fault]]
+name = "clk_reset_from_port"
+build = "python3 tests/faults/clk_reset_from_port.py rtl/ldpc_top.sv"
+fails = "bench"
+
+# s_axis_tready falls one edge after the write side enters reset, which takes a
+# beat at the third dmd_clk edge after dmd_rst_n falls.
+[[fault]]
+name = "input_ready_ungated"
+build = "python3 tests/faults/input_ready_ungated.py rtl/ldpc_input_fifo.sv"
+fails = "bench"
+
+# s_axil_awready alone falls one edge late, so an address offered at the third
+# axil_clk edge after axil_rst_n falls can be taken.
+[[fault]]
+name = "address_ready_ungated"
+build = "python3 tests/faults/address_ready_ungated.py rtl/ldpc_register_file.sv"
+fails = "bench"
+
 # CORNERS
 # Every corner times the kit's current cell Liberty, the one that synthesis,
 # the flow and flat timing read, in place of the flow platform's older copy.
