@@ -27,11 +27,14 @@ Structure
 - The bench keeps its own count of frame-done, drop and parity-failure events
   and of the sticky status. At quiet points it reads the three counters and
   ``IRQ_STATUS`` and checks ``irq`` against ``IRQ_ENABLE``.
-- Each reset port has a two-stage shadow in its own clock. While a shadow shows
+- Each reset port has a two-stage shadow in its own clock. ``rst_n`` reaches
+  ``clk`` only through its copy in ``dmd_clk``, so its shadow is kept in
+  ``dmd_clk`` and the ``clk`` shadow samples that shadow. While a shadow shows
   the reset in effect, ``s_axis_tready``, ``m_axis_tvalid`` and every AXI4-Lite
   ready and valid output must be low. A reset of ``clk`` also holds
   ``s_axis_tready`` low, seen through three ``dmd_clk`` edges. One edge of
-  slack is allowed at each end, because the note leaves the exact edge open.
+  slack is allowed at each end, which leaves room for a late first
+  synchronizer stage. The exact edges are checked in ``reset_entry``.
 - Once ``rst_n`` and ``dmd_rst_n`` are both high again and ``CTRL.enable`` is
   1, ``s_axis_tready`` must rise within 20 ``dmd_clk`` cycles, with one edge of
   slack. Each run prints the longest wait that it saw.
@@ -101,7 +104,7 @@ reset values.
        ``IRQ_STATUS`` are kept.
      - R7, settings rules, reset table (``axil_rst_n``)
    * - ``registers``
-     - Reset values, ``REVISION`` (0x0000_0101, unchanged after writes of
+     - Reset values, ``REVISION`` (0x0000_0103, unchanged after writes of
        all ones and of zero), undefined and read-only addresses, both write
        orders, ignored strobes and address bits, and a read and a write
        offered together. ``CTRL.enable`` cleared in a frame holds the input for 300
@@ -129,6 +132,13 @@ reset values.
        decoding and output go on. A frame is offered as the reset ends.
        Frames run at i1o1e0.
      - reset table, ``dmd_rst_n``
+   * - ``reset_entry +seed=5``
+     - Sixteen rounds of ``dmd_rst_n`` into a frame streaming at full rate and
+       ``rst_n`` into another while a decoded frame waits at its last output
+       beat, then sixteen ``axil_rst_n`` into register traffic with every
+       valid held high. No transfer may be taken once the logic behind its
+       port is in reset (see below). Frames run at i1o1e0.
+     - reset table, reset timing, S2 at every port
    * - ``workload``
      - The iteration measurement below, then the sustained run. Eight frames
        at ten iterations with early stop off follow each other, and a ninth
@@ -170,46 +180,214 @@ Frames 5 and 6 are the two ``noisy`` frames. Their results were made with
 early stop on, which they never use, and the bench checks at load time that
 neither converges.
 
+Resets into traffic
+-------------------
+
+``reset_entry`` checks that no port accepts a transfer while the logic behind
+it is in reset, for each reset alone and at random phases against every clock.
+Each reset falls at a random time inside a period of its clock, in steps of
+1 ps, after a random number of transfers. ``rst_n`` is held for 10 to 16
+``clk`` cycles, and ``dmd_rst_n`` and ``axil_rst_n`` for 4 to 8 cycles of
+their own clock. While a reset is watched, the bench logs the ports at every
+edge of each clock, as sampled before the edge, and judges the log once the
+reset has ended. The bench reaches nothing inside the design, so the moment at
+which a domain is in reset is taken from the ports:
+
+- ``dmd_rst_n`` and ``axil_rst_n`` act at the second edge of their clock after
+  the fall. No beat, and no write address, write data or read address, may be
+  taken at the third edge or later, up to the second edge after the release.
+  ``bvalid`` and ``rvalid`` are registers and must be low from the fourth
+  edge.
+- For ``rst_n`` the ``clk`` domain is in reset from the ``clk`` edge before the
+  one at which ``m_axis_tvalid`` falls with ``m_axis_tready`` low. No beat may
+  be taken at a ``dmd_clk`` edge at or after that ``clk`` edge, up to the
+  second ``clk`` edge after the ``dmd_clk`` copy of ``rst_n`` is released.
+- ``s_axis_tready`` must be low from the third ``dmd_clk`` edge after
+  ``rst_n`` falls.
+- ``m_axis_tvalid`` must fall at the third ``clk`` edge after the second
+  ``dmd_clk`` edge after ``rst_n`` falls, or at the second if a ``clk`` edge
+  coincides with that ``dmd_clk`` edge. ``irq`` follows ``IRQ_STATUS`` and
+  must fall from that edge to one ``axil_clk`` cycle later.
+
+The run has sixteen rounds, with ``IRQ_ENABLE`` at 2 and the settings at
+i1o1e0. In each round:
+
+#. A frame streams in at one beat a ``dmd_clk`` cycle, and ``dmd_rst_n``
+   falls after a random number of beats, at most 28. The open frame is
+   dropped and counted, which sets the drop bit of ``IRQ_STATUS`` and raises
+   ``irq``.
+#. Three beats outside any frame keep ``s_axis_tvalid`` high through the reset,
+   and the next good frame follows them once ``s_axis_tready`` rises.
+#. That frame is decoded, and 31 of its output beats are taken and compared.
+   ``m_axis_tready`` then stays low, so the last beat waits.
+#. Another frame streams in at full rate, and ``rst_n`` falls. It is lost with
+   the waiting frame.
+
+The frame after each ``dmd_rst_n`` is also the first after the ``rst_n``
+before it, so it shows that the input and the decoder work again after both.
+A last frame after the sixteenth round is decoded in full, and the counters,
+``IRQ_STATUS`` and ``irq`` are checked. The four ``dmd_clk`` edges before each
+fall must each take a beat, or the run fails as a bench error, because a
+stalled input would pass by taking nothing.
+
+For ``axil_rst_n`` the bench writes to the undefined address 0x30 and reads
+``ID``, with ``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and ``rready``
+held high. Each reset falls 5 to 8 ``axil_clk`` cycles into the traffic, and
+at least one write and one read must be answered (``ID`` and OKAY) within 19
+``axil_clk`` cycles of the release. ``IRQ_ENABLE`` returns to 0 with each
+reset, so ``irq`` must be low when the counters are read at the end.
+
+The run prints one line for each reset and the totals. The release 1.2 RTL
+(``rtl/`` of the commit that folded in its patches) was run with the same
+bench in a copy of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count over 16 resets each
+     - release 1.3
+     - release 1.2
+   * - beats taken after ``rst_n`` fell
+     - 32
+     - 32
+   * - beats taken once the ``clk`` domain was in reset
+     - 0
+     - 18
+   * - ``dmd_clk`` edges from the third with ``s_axis_tready`` high
+     - 0
+     - 0
+   * - resets with ``m_axis_tvalid`` falling at another edge
+     - 0
+     - 16
+   * - resets with ``irq`` falling outside its window
+     - 0
+     - 14
+   * - beats taken at the first two edges after ``dmd_rst_n`` fell
+     - 32
+     - 32
+   * - beats taken from the third edge
+     - 0
+     - 16
+   * - transfers taken at the first two edges after ``axil_rst_n`` fell
+     - 42
+     - 42
+   * - transfers taken from the third edge
+     - 0
+     - 13
+   * - edges from the fourth with ``bvalid`` or ``rvalid`` high
+     - 0
+     - 0
+
+On release 1.3, ``m_axis_tvalid`` fell at the third ``clk`` edge in every
+reset, and ``irq`` at the fourth or fifth, the first ``axil_clk`` edge after
+it. On release 1.2 the ``clk`` domain entered reset from ``rst_n`` directly,
+and ``m_axis_tvalid`` fell between the second ``clk`` edge before the second
+``dmd_clk`` edge and the first after it. Eight more seeds (1 to 4 and 6 to 9) pass on release 1.3.
+
+The top's sign-off configuration plants three faults, each of which only
+this run catches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - ``reset_entry`` counts
+   * - the ``clk`` reset synchronizer samples ``rst_n`` again
+     - 20 beats once the ``clk`` domain was in reset, ``m_axis_tvalid`` off
+       its edge in 16 resets and ``irq`` in 13
+   * - ``s_axis_tready`` not gated by the synchronized ``dmd_rst_n``
+     - 16 beats from the third edge after ``dmd_rst_n`` fell
+   * - ``s_axil_awready`` not gated by the synchronized ``axil_rst_n``
+     - 3 addresses from the third edge after ``axil_rst_n`` fell
+
+The last fault shows only when ``s_axil_awready`` is high just before the
+third edge, which the write traffic leaves it in about one cycle of four, so
+it is caught in 3 of the 16 resets with this seed.
+
+The run does not check the following:
+
+- A first synchronizer stage that resolves late, which a simulation never
+  shows. The exact edges above assume that it does not, and the shadows of
+  the other runs leave one edge for it.
+- A ``rst_n`` of the shortest length, four ``clk`` and two ``dmd_clk``
+  cycles. The run holds it for at least 10 ``clk`` cycles.
+- A ``clk`` edge that coincides with the second ``dmd_clk`` edge. The bench
+  then accepts either ``clk`` edge and names the case in the reset's line,
+  but no such reset came up in the seeds that were run.
+- Resets of two domains at once, resets in test mode, and input with gaps.
+- The last output beat of the frame after each ``dmd_rst_n``, which is held
+  for the ``rst_n`` and lost. Only the last frame of the run is compared in
+  full.
+
 Run time
 --------
 
-Sign-off's bench check reports the simulation CPU of the ten runs together
-(``rtl_simulation_s``). With the ``REVISION`` checks it measured 30.5 s and
-33.5 s at machine loads of about 8 and 11, against 35.7 s for the bench before
-them at a load of about 10. Rerun one after the other on the same machine, the
-two builds took 24.5 s to 30.8 s and 27.0 s to 28.9 s, so the load moves the
-figure by far more than the 32 cycles that the new accesses add. Earlier
-builds took 40 s at a load of 16 on the 15 cores. The cycle counts below do
-not depend on the load.
+Sign-off's bench check reports the simulation CPU of the runs together
+(``rtl_simulation_s``). With ``reset_entry`` the eleven runs measured 27.6 s
+and 27.8 s, at machine loads of about 11 and 9, and ``reset_entry`` itself
+4.2 s and 4.5 s. The ten runs before it measured 29.9 s at a load of 2 to 5,
+so the load moves the figure by more than the new run adds. Earlier builds took
+40 s at a load of 16 on the 15 cores. The cycle counts below do not depend on
+the load.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - ``clk`` cycles
+     - CPU, first run
+     - CPU, second run
    * - ``rate12``
      - 13,593
+     - 2.5 s
+     - 1.5 s
    * - ``rate23``
      - 12,755
+     - 2.0 s
+     - 2.2 s
    * - ``rate45``
      - 9,677
+     - 1.8 s
+     - 1.8 s
    * - ``backpressure``
-     - 17,957
+     - 17,955
+     - 2.1 s
+     - 1.9 s
    * - ``malformed``
      - 12,187
+     - 1.7 s
+     - 1.4 s
    * - ``settings``
      - 28,821
+     - 3.6 s
+     - 4.5 s
    * - ``registers``
-     - 7,987
+     - 8,381
+     - 1.9 s
+     - 1.5 s
    * - ``reset_clk``
-     - 4,609
+     - 4,623
+     - 1.1 s
+     - 0.6 s
    * - ``reset_dmd``
-     - 4,467
+     - 4,481
+     - 0.7 s
+     - 0.5 s
+   * - ``reset_entry``
+     - 35,281
+     - 4.2 s
+     - 4.5 s
    * - ``workload``
      - 39,435
+     - 5.9 s
+     - 7.4 s
 
-The watchdog ends a run at 40,000 ``clk`` cycles, ``settings`` at 60,000 and
-``workload`` at 80,000.
+The watchdog ends a run at 40,000 ``clk`` cycles, ``settings`` and
+``reset_entry`` at 60,000 and ``workload`` at 80,000. Most of ``reset_entry``
+is the sixteen frames that are decoded so that one waits at the output for
+each ``rst_n``, about 2,000 cycles a round. Sign-off's coverage check over the
+eleven runs gave 99.7% of lines (1,695 of 1,700) and 98.8% of branches (772
+of 781).
 
 Mutants
 -------
@@ -418,12 +596,9 @@ Not covered
 Release 1.2
 -----------
 
-Release 1.2 reads 0x0102 at ``REVISION`` and adds ``STATUS.input_pending``
-(bit 9). The bench described above stays as it is for release 1.1, and the
-release 1.2 bench is made from it by the patch in ``eco/`` that make applies to
-a copy, like the RTL change. The patch changes the following:
+Release 1.2 added ``STATUS.input_pending`` (bit 9). Its checks were first a
+patch to the bench, applied with the ECO, and are now part of the bench:
 
-- ``REVISION_VALUE`` is 0x0000_0102.
 - Every ``STATUS`` check that covered bits 3 to 0 and 8 now covers bit 9.
   The idle reads at the end of ``rate12``, ``rate23``, ``rate45``,
   ``registers`` and ``workload`` and the read after reset in ``registers``
@@ -564,7 +739,7 @@ the write side has cleared its pointer before the release, so only a
 shows only the held beat. A FIFO word with no held beat lasts one ``clk``
 cycle, because the held beat is loaded as soon as a word shows, so the bit
 rises one cycle late. Only the reads at the third edge after single beats
-catch it, and every other run passes. The ECO's sign-off configuration
+catch it, and every other run passes. The top's sign-off configuration
 plants this change as a fault, which its bench check must fail.
 
 Run time and what was not run
@@ -615,10 +790,10 @@ machine, so the 394 cycles that the reads at the third edge add to
 ``registers`` cannot be told apart from that spread. Every run stays under
 the 40 s aim.
 
-In ``make signoff`` the ECO's configuration also runs sign-off's coverage,
-mutant and gate-level checks on the patched copy. In run 018, with the reads
-at the third edge, they passed with run 017's mutant and coverage figures,
-and the gate-level runs of ``registers`` judged 16 beats as the RTL run did.
+In run 018 the ECO's configuration also ran sign-off's coverage, mutant and
+gate-level checks on the patched copy. With the reads at the third edge, they
+passed with run 017's mutant and coverage figures, and the gate-level runs of
+``registers`` judged 16 beats as the RTL run did.
 
 Not run:
 
