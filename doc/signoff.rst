@@ -3,10 +3,8 @@ Sign-off
 
 Both levels are signed off by the sign-off command, configured in
 ``signoff/ldpc_core.toml`` and ``signoff/ldpc_top.toml``, and by a few scripts
-of our own for what that command does not judge. Release 1.2's metal-only
-ECO of the top has a configuration of its own, ``signoff/ldpc_top_eco.toml``
-(below). ``make signoff`` runs all of
-it from empty level folders. The targets are in ``flow/signoff.mk``, which is
+of our own for what that command does not judge. ``make signoff`` runs all
+of it from empty level folders. The targets are in ``flow/signoff.mk``, which is
 read after ``flow/route.mk``.
 
 Every corner of both configurations names the kit's current cell Liberty
@@ -71,43 +69,20 @@ listed in ``signoff/pending``. The target fails if any step fails, and ends
    * - exceptions
      - ``exception-report``
      - the endpoints under each timing exception of the top, per mode
+   * - views
+     - ``views``
+     - the hand-off views, below
    * - pictures
      - ``route-pictures``
      - the routed layout pictures of both levels, in ``runs/``
-   * - eco-layout
-     - ``eco-source eco-synth gds-eco``
-     - release 1.2: the patched copy, its synthesis and the ECO stage on the
-       finished 1.1 top, to GDS
-   * - signoff-eco
-     - ``signoff-eco``
-     - ``signoff run`` on ``ldpc_top_eco``
-   * - eco-unchanged
-     - ``eco-core-unchanged eco-cells-unchanged`` and their ``-broken`` twins
-     - the core unchanged in the ECO's GDS and views, and no cell added,
-       removed, moved or resized, each seen failing on an altered input
-   * - eco-scan-sim
-     - ``scan-sim-eco``
-     - the shift pattern through every chain of the ECO's final netlist
-   * - eco-flat-timing
-     - ``flat-timing`` on the ECO's sign-off folder
-     - flat timing of release 1.2, both modes and corners
-   * - eco-exceptions
-     - ``exception-report`` on the ECO's folder
-     - the exception report of release 1.2
-   * - eco-views
-     - ``views``
-     - the hand-off views, below, with the top's from release 1.2
-   * - eco-pictures
-     - ``eco-pictures``
-     - the routed top of release 1.2 and the wiring that the ECO changed
    * - antenna-strict
      - ``antenna-strict antenna-strict-bad``
-     - the stricter antenna check, below, of the core's, the 1.1 top's and
-       the ECO's GDS, and the same check failing on a small bad layout; it
-       starts beside the ECO's steps once the ECO's GDS is written, and the
-       step waits for it, so its logged time is only what was left
+     - the stricter antenna check, below, of both levels' GDS, and the same
+       check failing on a small bad layout; it starts beside the other steps
+       once the layout step has ended, and the step waits for it, so its
+       logged time is only what was left
 
-The design is signed off when the three ``signoff run`` steps end in
+The design is signed off when the two ``signoff run`` steps end in
 ``SIGNOFF PASS`` and every other step passes. Each ``signoff run`` process is
 held to ``SIGNOFF_MEMORY_GB`` (32), because the mutant check's survivor proof
 grows until memory runs out and could take another check's process down with
@@ -131,8 +106,8 @@ layer, counts only where none is joined yet, and every net is held to the
 limit without a diode (200, ``Ant.b``). Each edit must match the kit's deck
 exactly once, so a changed deck stops the check rather than leaving the
 stock rule in place. ``make antenna-strict`` runs the copy with KLayout on
-the finished GDS of the core, the 1.1 top and the ECO (four tiling threads
-each, about 22 minutes for the core and 51 for a top, mostly on one core),
+the finished GDS of the core and the top (four tiling threads each, about 22
+minutes for the core and 51 for the top, mostly on one core),
 and fails on any reported item, on a report that is missing, unreadable or
 lacks a rule's category, and on a deck that stops. ``make
 antenna-strict-bad`` draws a small layout whose gate has 400 times its area
@@ -180,99 +155,24 @@ paths are timed against nearly the same reference.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 is a metal-only ECO of the finished 1.1 top, made in the same
-build. Release 1.1's RTL, testbench, model and flow scripts stay as they are,
-so ``make`` rebuilds 1.1 from the same checkout. The change itself is a set
-of patches in ``eco/`` (RTL, model and testbench), which ``make eco-source``
-applies to a copy in ``build/eco/src/``, with a design file that lists the
-copy. ``make eco-synth`` synthesizes that copy, only as the reference of the
-ECO's equivalence check.
-
-The stage ``flow/metal_eco.tcl`` copies the top's finished database, reads
-the edits of ``flow/ldpc_top/metal_eco.tcl`` and writes to
-``build/flow/ldpc_top_eco/``. The edits only move pins between nets. Each
-net of the 1.1 database that they use is first checked for its driver. The
-spare cells come from the groups nearest to the nets that they join, and
-the buffers of the long net from the groups on its way, about 400 um apart.
-No cell is added, moved, resized or removed, and fill and decap stay as they
-are. Every net that gains or loses a pin loses its wire, and the router's
-incremental session routes those nets alone. It loads every other wire as it
-stands, and antenna faults may only be cured by bridges to another layer.
-The stage stops on any router violation, antenna fault or open, and reports
-the slack of the changed registers before and after.
-
-``signoff/ldpc_top_eco.toml`` includes the top's locked limits, reads the
-patched copy's design file, compares the final netlist with the copy's
-synthesis (``equiv``) and its RTL (``rtl``), runs the patched testbench, and
-holds a ``[frozen]`` table against the start DEF that keeps the base layers,
-ports, pins, outline and clock tree. Its goals are ``cells_added``,
-``cells_removed`` and ``cells_moved`` at 0, and ``nets_rerouted`` is
-reported. A fault moves one cell of the final DEF, which the frozen check
-must fail. A second fault makes ``STATUS.input_pending`` of the patched copy
-ignore the FIFO's words, so that the bit rises one ``clk`` cycle late, which
-the bench must fail.
-
-The frozen check counts the two spare ``REVISION`` tie cells that the change
-uses as added, although both stand in the start DEF at the same places and
-its ``base_layers`` item passes. They had no connection there. In the
-netlists that the frozen check writes for its comparison, they stand with an
-empty port list in the start and connected in the final, and they are the
-only two cells that change so (run 016's build, checked with
-``--only frozen,goals``). This is listed
-in ``signoff/pending`` as a fault of the command, and
-``make eco-cells-unchanged`` stands in for the goal: it compares the
-components of the start and final DEF by name, cell and place.
-
-The frozen table takes an ``except`` list of changes that it is to pass
-over. A trial copy of the ECO configuration (on run 017's build, with
-``--only frozen,goals``, not committed) named the two tie cells there, and
-``frozen`` then failed with "2 frozen.except names that match no change":
-the check's own items find no change in these cells while its
-``cells_added`` figure counts them. The project's configuration therefore
-has no ``except`` entry.
-
-The help's example gives the start as a database. Two trials on run 017's
-build with ``--only frozen,goals`` (not committed) gave it so. The check's
-reader refused the flow's own saved database of the start ("incompatible
-database schema revision 0.139 > 0.129"), so ``frozen`` ended in an error. A
-database that the open OpenROAD wrote from the start DEF was read, and
-``frozen`` passed with ``cells_added`` at 2 again. The configuration keeps
-the start DEF.
-
-The count was tried once more on run 018's build with ``--only
-frozen,goals`` and signoff 1.6d, after the whole run 018: ``frozen`` passed
-5 of 5 items and ``cells_added`` was 2. Three trial copies of that build's
-start DEF, given as the final layout (not committed), then took the ECO out
-of the question:
-
-.. list-table::
-   :header-rows: 1
-
-   * - final layout
-     - ``frozen``
-     - figures
-   * - the start DEF with a comment line added
-     - 5 of 5 passed
-     - all 0
-   * - the start DEF with one net added that joins only
-       ``spare_revision_0``'s output
-     - 5 of 5 passed
-     - ``cells_added`` 1, ``nets_rerouted`` 0
-   * - the start DEF with ``REVISION`` bit 2's tie cell taken off its net
-     - 5 of 5 passed
-     - ``cells_removed`` 1, ``nets_rerouted`` 0
-
-No component changed in any of them. The count takes a placed cell with no
-connection as absent, so a spare cell whose pins are all open in the start
-counts as added when a metal-only change connects it
-(``runs/018-input-pending.rst``, "After the run").
+Release 1.2 was a metal-only ECO of the routed release 1.1 top, with its own
+configuration, a ``[frozen]`` table and goals of no added, removed or moved
+cell. From release 1.3 on, its changes are part of the RTL and the top is
+laid out again from it, so ``make signoff`` no longer runs the ECO. Its
+patches, stage, edits, configuration and checks are kept in ``eco/``
+(``eco/README.rst``), and ran at commit ``929c344`` (run 018,
+``runs/018-input-pending.rst``). That configuration stayed ``SIGNOFF OPEN``:
+its frozen check counted the two spare ``REVISION`` tie cells that the ECO
+connected as added, although both stood in the start layout at the same
+places, and the project's own count of the start and final components found
+no cell added, removed, moved or resized (``runs/018-input-pending.rst``,
+"After the run").
 
 Hand-off views
 --------------
 
 ``make views`` copies the views of both levels into ``build/views/`` and
-fails if any is missing. The top's views are those of release 1.2, from the
-ECO's folders. Layout and abstract come from the flow. Netlists,
+fails if any is missing. Layout and abstract come from the flow. Netlists,
 parasitics and constraints come from sign-off, so they belong to the layout
 that sign-off judged. Each mode's SDC is the set of constraints as sign-off
 read them at the slow corner. Its port delays name that layout's reference
