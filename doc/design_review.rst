@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading concrete cases through it
 (R1 to R13), and again once the RTL ran (S1, S2). Findings C1 to C4 came from
-the closure of both levels' layouts, and P1 to P4 from the review of the plan
-for releases 1.1 and 1.2. Each finding below has been fixed in the
+the closure of both levels' layouts, P1 to P4 from the review of the plan
+for releases 1.1 and 1.2, and P5 to P7 from the review of the reset order of
+release 1.3. Each finding below has been fixed in the
 plan. The cover column names the test or run that shows the fix and whether it
 has been run.
 
@@ -220,3 +221,38 @@ has been run.
        reset alone in mid-traffic, on the RTL and on both netlists from
        random starts (sign-off's ``bench`` and ``gatesim``, run 014), and
        fails when the flush mask is left out (``doc/testbench.rst``).
+   * - P5
+     - ``rst_n`` passed separate synchronizers into ``clk`` and ``dmd_clk``.
+       At the rated clocks both ``clk`` edges come first, so the decoder was
+       in reset while ``s_axis_tready`` stayed high for up to about 19 ns,
+       and 16 to 18 beats in 16 resets were accepted and lost. A
+       ``dmd_rst_n`` or ``axil_rst_n`` reset also left each ready high one
+       edge into the reset.
+     - serious
+     - The ``clk`` domain takes its reset only from the ``dmd_clk`` copy of
+       ``rst_n``, which lowers ``s_axis_tready`` at once. Every ready of a
+       port is gated by its domain's synchronized reset.
+     - Bench run ``reset_entry`` (16 resets of each port at random phases,
+       every count 0 on release 1.3 and not on 1.2), its three planted
+       faults, and the FIFO and register-file unit benches (run 019).
+   * - P6
+     - With ``rst_n`` reaching ``clk`` only through ``dmd_clk``, a decoder
+       reset while ``dmd_clk`` is stopped does nothing, and a release just
+       after a ``dmd_clk`` edge that resolves late needs a third cycle of
+       each clock.
+     - minor
+     - The interface and the integration notes require ``clk`` and
+       ``dmd_clk`` to run while ``rst_n`` is asserted and for three cycles
+       of each after its release, and say that ``rst_n`` has no effect while
+       ``dmd_clk`` is stopped.
+     - A documented limit. No test stops ``dmd_clk`` during a reset.
+   * - P7
+     - During a reset of ``rst_n`` the register slave stays open, so a write
+       of ``IRQ_STATUS`` or ``COUNT_CLEAR`` is answered while the counters
+       are in reset, and acts zero times where the interface said once.
+     - minor
+     - Register access stays open through a decoder reset, so that settings
+       can be written. The interface states the outcome: counter reads
+       return 0, and such a write is answered and has no effect.
+     - Stated in the reset table. No bench run writes a clear during
+       ``rst_n``.

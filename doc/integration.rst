@@ -98,8 +98,11 @@ The three reset ports (``rst_n``, ``axil_rst_n``, ``dmd_rst_n``) are
 independent, active low and may be asserted in any order. ``axil_rst_n`` and
 ``dmd_rst_n`` pass a two-stage synchronizer in their own domains. ``rst_n``
 passes one in ``dmd_clk``, which lowers ``s_axis_tready``, and reaches
-``clk`` only through that copy, so ``dmd_clk`` must run during a reset of
-``rst_n``. The clocks that each reset needs, its shortest pulse and the edges
+``clk`` only through that copy. ``clk`` and ``dmd_clk`` must therefore both
+run while ``rst_n`` is asserted and for three cycles of each after its
+release. While ``dmd_clk`` is stopped, ``rst_n`` has no effect, so a chip
+that stops ``dmd_clk`` when the demodulator loses lock must run it through
+every decoder reset. The clocks that each reset needs, its shortest pulse and the edges
 at which it acts are given in the interface specification (sections "Clocks
 and resets" and "Reset timing"), and the outcome of resetting one domain
 alone in its reset table. In short:
@@ -216,10 +219,10 @@ one tie cell of each value is not enough. Names start with ``spare_N_``.
   ``dmd_clk`` along the input FIFO's write side, ``axil_clk`` beside the
   register file and ``clk`` elsewhere.
 - Groups stand on a grid of about 200 um over the rows, leaving out points on
-  a macro, its halo or the keep-out. The output arbiter's centre lies 338 um
+  a macro, its halo or the keep-out. The output arbiter's centre lies 358 um
   from the nearest grid point, so it has a group of its own (top group 62).
   The register file, the input FIFO's read side and the dispatcher have a
-  grid group within 27, 73 and 60 um of their centres.
+  grid group within 48, 35 and 65 um of their centres.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +238,7 @@ one tie cell of each value is not enough. Names start with ``spare_N_``.
    * - ``ldpc_top``
      - 63
      - 1,024, with the 16 spare revision ties
-     - 10.3% of 9,936
+     - 10.4% of 9,821
 
 The ``REVISION`` register's bits 15 to 0 each come from a tie cell of their
 own (``u_register_file.g_revision_bit[i].u_tie``). The layout places each
@@ -243,40 +246,8 @@ next to the read multiplexer gate that it drives, with a spare tie cell of
 the other value beside it (``spare_revision_i``), so a metal-only change can
 flip bit i by moving that one gate input to the spare.
 
-Release 1.2 uses 9 of the top's spare cells and leaves the core's spares
-untouched (run 014). The groups are chosen by the ECO stage, nearest to the nets that
-each cell joins, and the buffers of the long net from the groups on its way.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - cells used
-     - function in release 1.2
-   * - 17 (x 306.7, y 1489.3 um)
-     - ``o21ai``, ``buf``
-     - ``input_pending`` (inverted) at the FIFO's read side, and its first
-       buffer
-   * - 19 (y 1878.7 um)
-     - ``buf``
-     - second buffer of the long net
-   * - 21 (y 2283.1 um)
-     - ``buf``
-     - third buffer of the long net
-   * - 23 (x 305.3, y 2680.0 um)
-     - ``nor2_0``, ``nand2_0``, ``nand2_1``
-     - gating by the register file's reset and the ``STATUS`` address, and
-       the merge into bit 9 of the read value
-   * - ``spare_revision_0``, ``spare_revision_1``
-     - tie-low and tie-high
-     - ``REVISION`` bits 0 and 1, for minor number 2
-
-Left for later changes: groups 17, 21 and 19 keep every cell but the ones
-above, group 23 keeps one ``nor2``, two inverters, the ``mux2``, ``xor2``,
-``a21oi``, ``o21ai``, ``buf`` and its flop, the other 59 groups are whole,
-and 14 revision bits keep their spare tie. The old tie cells of bits 0 and 1
-stay in place on their nets with no load, so a later release can move the
-bits back.
+Release 1.3 is laid out from RTL and uses no spare cell. Release 1.2's
+metal-only ECO used 9 spare cells of the release 1.1 top (run 014).
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of
 four sites or more before the detailed route, and plain fill cells the rest.
@@ -295,8 +266,8 @@ capacitance of each cell is simulated from the kit's netlist at 1.20 V and
      - 40,744
      - 1,335.9 pF
    * - ``ldpc_top``, own cells
-     - 167,102
-     - 5,886.2 pF
+     - 167,258
+     - 5,891.8 pF
 
 .. csv-table:: Spare groups of ``ldpc_core`` (lower left corner of the spare flop, um)
    :header: group, x, y, clock
@@ -343,69 +314,69 @@ capacitance of each cell is simulated from the kit's netlist at 1.20 V and
    :header: group, x, y, clock
    :widths: 10, 15, 15, 15
 
-   0, 105.6, 495.2, ``dmd_clk``
-   1, 105.1, 691.7, ``dmd_clk``
-   2, 104.2, 892.1, ``dmd_clk``
-   3, 100.8, 1092.4, ``dmd_clk``
-   4, 98.4, 1292.8, ``dmd_clk``
-   5, 104.6, 1485.5, ``dmd_clk``
-   6, 106.1, 1685.9, ``dmd_clk``
-   7, 106.6, 1882.4, ``clk``
-   8, 105.6, 2079.0, ``clk``
-   9, 105.6, 2275.6, ``clk``
-   10, 106.1, 2475.9, ``clk``
-   11, 104.6, 2680.0, ``clk``
-   12, 305.3, 499.0, ``dmd_clk``
-   13, 305.3, 691.7, ``dmd_clk``
-   14, 301.0, 892.1, ``dmd_clk``
-   15, 304.3, 1088.6, ``dmd_clk``
-   16, 300.5, 1285.2, ``clk``
-   17, 306.7, 1489.3, ``clk``
-   18, 304.3, 1689.7, ``clk``
-   19, 301.4, 1878.7, ``clk``
-   20, 304.8, 2079.0, ``clk``
-   21, 303.4, 2283.1, ``clk``
-   22, 301.4, 2472.1, ``clk``
-   23, 305.3, 2680.0, ``axil_clk``
-   24, 503.0, 98.3, ``clk``
-   25, 502.1, 298.6, ``clk``
-   26, 698.9, 98.3, ``clk``
-   27, 694.1, 298.6, ``clk``
-   28, 899.0, 98.3, ``clk``
-   29, 901.4, 298.6, ``clk``
-   30, 1090.1, 98.3, ``clk``
-   31, 1096.3, 298.6, ``clk``
-   32, 1296.0, 98.3, ``clk``
-   33, 1289.8, 291.1, ``clk``
-   34, 1493.8, 98.3, ``clk``
-   35, 1490.4, 298.6, ``clk``
-   36, 1695.4, 98.3, ``clk``
-   37, 1691.5, 298.6, ``clk``
-   38, 1884.5, 102.1, ``clk``
-   39, 1892.6, 298.6, ``clk``
-   40, 2088.0, 98.3, ``clk``
-   41, 2087.5, 298.6, ``clk``
-   42, 2290.1, 98.3, ``clk``
-   43, 2290.1, 298.6, ``clk``
-   44, 2487.8, 98.3, ``clk``
-   45, 2489.8, 298.6, ``clk``
-   46, 2676.0, 98.3, ``clk``
-   47, 2681.8, 298.6, ``clk``
-   48, 2881.9, 98.3, ``clk``
-   49, 2882.9, 298.6, ``clk``
-   50, 3075.4, 98.3, ``clk``
-   51, 3084.0, 298.6, ``clk``
+   0, 106.1, 499.0, ``dmd_clk``
+   1, 106.6, 695.5, ``dmd_clk``
+   2, 104.6, 895.9, ``dmd_clk``
+   3, 103.7, 1092.4, ``dmd_clk``
+   4, 99.4, 1292.8, ``dmd_clk``
+   5, 109.4, 1489.3, ``dmd_clk``
+   6, 106.6, 1685.9, ``dmd_clk``
+   7, 105.1, 1886.2, ``dmd_clk``
+   8, 106.6, 2079.0, ``clk``
+   9, 98.4, 2275.6, ``clk``
+   10, 106.6, 2475.9, ``clk``
+   11, 97.4, 2676.2, ``clk``
+   12, 304.3, 502.7, ``dmd_clk``
+   13, 301.0, 691.7, ``dmd_clk``
+   14, 304.8, 884.5, ``dmd_clk``
+   15, 303.8, 1088.6, ``dmd_clk``
+   16, 316.3, 1285.2, ``clk``
+   17, 294.7, 1489.3, ``clk``
+   18, 304.3, 1685.9, ``clk``
+   19, 305.3, 1882.4, ``clk``
+   20, 301.9, 2075.2, ``clk``
+   21, 303.8, 2283.1, ``clk``
+   22, 303.4, 2472.1, ``clk``
+   23, 307.2, 2676.2, ``axil_clk``
+   24, 495.4, 98.3, ``dmd_clk``
+   25, 501.1, 298.6, ``dmd_clk``
+   26, 702.2, 98.3, ``dmd_clk``
+   27, 700.8, 298.6, ``dmd_clk``
+   28, 900.0, 98.3, ``dmd_clk``
+   29, 899.5, 298.6, ``dmd_clk``
+   30, 1097.3, 98.3, ``dmd_clk``
+   31, 1098.2, 298.6, ``dmd_clk``
+   32, 1297.9, 102.1, ``clk``
+   33, 1291.7, 294.8, ``clk``
+   34, 1495.7, 98.3, ``clk``
+   35, 1494.2, 298.6, ``clk``
+   36, 1694.4, 98.3, ``clk``
+   37, 1690.6, 298.6, ``clk``
+   38, 1889.3, 98.3, ``clk``
+   39, 1890.7, 298.6, ``clk``
+   40, 2087.5, 98.3, ``clk``
+   41, 2091.8, 298.6, ``clk``
+   42, 2289.6, 98.3, ``clk``
+   43, 2288.2, 298.6, ``clk``
+   44, 2485.0, 98.3, ``clk``
+   45, 2482.6, 298.6, ``clk``
+   46, 2671.2, 102.1, ``clk``
+   47, 2680.3, 298.6, ``clk``
+   48, 2882.4, 98.3, ``clk``
+   49, 2881.9, 298.6, ``clk``
+   50, 3075.8, 98.3, ``clk``
+   51, 3080.2, 298.6, ``clk``
    52, 3273.6, 98.3, ``clk``
-   53, 3274.6, 294.8, ``clk``
-   54, 3472.8, 98.3, ``clk``
-   55, 3473.8, 294.8, ``clk``
-   56, 3668.2, 98.3, ``clk``
-   57, 3672.0, 298.6, ``clk``
-   58, 3871.2, 98.3, ``clk``
-   59, 3869.3, 294.8, ``clk``
-   60, 4067.0, 98.3, ``clk``
-   61, 4069.4, 298.6, ``clk``
-   62, 4139.5, 631.3, ``clk``
+   53, 3274.1, 294.8, ``clk``
+   54, 3470.4, 98.3, ``clk``
+   55, 3473.8, 298.6, ``clk``
+   56, 3669.6, 98.3, ``clk``
+   57, 3671.0, 298.6, ``clk``
+   58, 3870.2, 98.3, ``clk``
+   59, 3879.8, 298.6, ``clk``
+   60, 4068.5, 98.3, ``clk``
+   61, 4069.9, 298.6, ``clk``
+   62, 4137.6, 653.9, ``clk``
 
 Antenna figures at the core's pins
 ----------------------------------

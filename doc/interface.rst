@@ -35,20 +35,22 @@ Clocks and resets
      - in
      - reset of the ``dmd_clk`` domain, active low
 
-Each reset may be asserted and released at any time, asynchronously to its
-clock, and passes a two-stage synchronizer that samples it as data.
+Each reset may be asserted and released at any time while the clocks that it
+needs run (below), asynchronously to its clock, and passes a two-stage synchronizer that samples it as data.
 ``axil_rst_n`` and ``dmd_rst_n`` are synchronized in their own domains.
 ``rst_n`` is synchronized into ``dmd_clk``, and the ``clk`` domain takes its
 reset from that copy through a second synchronizer, so that ``s_axis_tready``
 has fallen before the ``clk`` domain enters reset. The edges at which each
 reset acts are given in "Reset timing".
 
-Each clock must run while its own reset is asserted and for two cycles after
-the release. ``rst_n`` reaches ``clk`` only through ``dmd_clk``, so
-``dmd_clk`` must run then as well. A reset must be held for at least four
-cycles of its own clock, and ``rst_n`` also for at least two ``dmd_clk``
-cycles (four ``clk`` cycles are enough at the rated clocks). ``dmd_clk`` may
-stop and restart between beats while no reset is asserted.
+Each clock must run while its own reset is asserted and for three cycles
+after the release. ``rst_n`` reaches ``clk`` only through ``dmd_clk``, so
+both ``clk`` and ``dmd_clk`` must run while ``rst_n`` is asserted and for
+three cycles of each after its release. While ``dmd_clk`` is stopped,
+``rst_n`` has no effect. A reset must be held for at least four cycles of its
+own clock, and ``rst_n`` also for at least two ``dmd_clk`` cycles (four
+``clk`` cycles are enough at the rated clocks). ``dmd_clk`` may stop and
+restart between beats while no reset is asserted.
 
 Soft-symbol input
 -----------------
@@ -301,8 +303,8 @@ assembler has closed the frame, and 0 while beats are discarded.
 read side of the input FIFO: a word that is written and not yet read out, or
 a beat held for the frame assembler. It is 0 while the read side flushes, so
 a reset of one domain never shows a beat that is being discarded. The flush
-begins within four ``dmd_clk`` and four ``clk`` cycles after ``rst_n`` or
-``dmd_rst_n`` falls and lasts until the FIFO is empty after the reset's
+begins at most four ``dmd_clk`` cycles and then four ``clk`` cycles after
+``rst_n`` or ``dmd_rst_n`` falls and lasts until the FIFO is empty after the reset's
 release, and the bit then stays 0 until the next beat is accepted at
 ``s_axis``. ``axil_rst_n`` does not change the bit. Like the other ``STATUS``
 bits, it lives in ``clk`` and is read as synchronous data.
@@ -323,7 +325,8 @@ in ``clk`` and are read as synchronous data. An event is seen by every read
 accepted two or more ``clk`` cycles after it, and ``irq`` follows
 ``IRQ_STATUS`` within one ``axil_clk`` cycle.
 
-A write to ``IRQ_STATUS`` or ``COUNT_CLEAR`` acts exactly once in ``clk``.
+A write to ``IRQ_STATUS`` or ``COUNT_CLEAR`` acts exactly once in ``clk``,
+unless the ``clk`` domain is in reset then (reset table below).
 The clear acts in the ``clk`` cycle that begins at the edge raising
 ``s_axil_bvalid``, so an event in that cycle or later is kept. For frame done
 and parity failure, that is a last output beat accepted at that edge or
@@ -376,7 +379,8 @@ Reset of one domain
      - the input FIFO is emptied on both sides, and the beats accepted before
        ``s_axis_tready`` fell are lost with it. No beat is accepted while the
        ``clk`` domain is in reset. Registers in ``axil_clk`` keep their
-       values, and counter reads return 0
+       values and can be accessed, counter reads return 0, and a write of
+       ``IRQ_STATUS`` or ``COUNT_CLEAR`` is answered and has no effect
    * - ``dmd_rst_n``
      - the input FIFO's write side returns to reset and ``s_axis_tready`` is
        low
@@ -399,7 +403,8 @@ Edges below are rising edges of the named clock, counted from the first one
 after the reset port falls. A ready or valid output that falls at an edge is
 still high at that edge, so a transfer offered there is taken. A first
 synchronizer stage that resolves late, which a simulation never shows, moves
-every later fall by one edge.
+every later fall or rise by one edge, and then one beat more can be accepted
+after ``rst_n`` or ``dmd_rst_n`` falls.
 
 - After ``rst_n`` falls, its copy in ``dmd_clk`` falls at the second
   ``dmd_clk`` edge, and ``s_axis_tready`` falls with it, so at most two beats
@@ -419,8 +424,9 @@ On release, each synchronized reset rises at the second edge of its clock
 after its input rises, so the ``clk`` domain leaves reset two ``clk`` edges
 after the ``dmd_clk`` copy of ``rst_n`` has risen. After ``rst_n`` or
 ``dmd_rst_n`` is released, ``s_axis_tready`` stays low until both sides of
-the input FIFO have been emptied, which takes at most 20
-``dmd_clk`` cycles at the rated clocks. After ``axil_rst_n`` is released,
+the input FIFO have been emptied, which takes at most 20 ``dmd_clk`` cycles
+at the rated clocks, counted from the later release when both were
+asserted. After ``axil_rst_n`` is released,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` rise within
 three ``axil_clk`` cycles. A transfer offered in the first cycle after any
 reset is therefore held until its ready rises, and is not lost.

@@ -61,7 +61,9 @@ its own ``ldpc_sync_cell``. ``s_axis_tready`` is a register, computed one
 cycle ahead from the next write pointer and the synchronized read pointer,
 ANDed with the write side's two synchronized resets. These are the FIFO's own
 ``dmd_rst_n`` and ``core_rst_n_at_write``, which is ``rst_n`` synchronized
-into ``dmd_clk``. Either reset therefore lowers ``s_axis_tready`` at the edge
+into ``dmd_clk`` (``core_rst_n_at_input`` at the top, the output of
+``u_core_input_reset_sync``, whose test-mode multiplexer passes the second
+flop in operation). Either reset therefore lowers ``s_axis_tready`` at the edge
 at which it falls, without waiting a cycle for the register.
 
 The depth follows from the pointer round trip. A beat written in ``dmd_clk``
@@ -111,8 +113,10 @@ ignore it. The write side runs a four-state handshake with the read side.
 
 ``dmd_rst_n`` puts the write side into ``WRITE_REQUEST``, and so does
 ``rst_n`` through ``core_rst_n_at_write``, which falls before the ``clk``
-domain enters reset and so before ``read_pending`` is set. It holds the write
-side until the ``clk`` reset has ended. On the read side, ``read_flush`` is
+domain enters reset and so before ``read_pending`` is set. While it is low it
+holds the write side, and after it rises the write side waits in
+``WRITE_CLEAR`` for ``read_pending``, which the ``clk`` reset sets and which
+clears only after that reset has ended. On the read side, ``read_flush`` is
 high while ``write_request`` is seen or while ``read_pending`` is set.
 ``rst_n`` sets ``read_pending``, which stays set until the write side is seen
 requesting, so a reset of ``clk`` always gets a
