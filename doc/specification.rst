@@ -235,27 +235,21 @@ held per channel half, so a register write or a register-file reset acts from
 the next dispatched frame. Events raised in ``clk`` are counted in ``clk``,
 because a one-cycle pulse can fall between two ``axil_clk`` edges.
 
-Release 1.1 adds ``REVISION`` at 0x2C, which reads the release number as a
-major and a minor byte (0x0101). Each of its 16 bits comes from a tie cell of
-its own, kept through synthesis, with a spare tie cell of the other value
-placed beside it near the register file's read path. A later release can
-then change the number with a metal-only change that moves one connection
-for each bit that flips.
+``REVISION`` at 0x2C reads the release number as a major and a minor byte
+(0x0103 for release 1.3). Each of its 16 bits comes from a tie cell of its
+own, kept through synthesis, with a spare tie cell of the other value placed
+beside it near the register file's read path. A later release can then
+change the number with a metal-only change that moves one connection for
+each bit that flips.
 
-Release 1.2 is such a change, made on release 1.1's routed top. ``REVISION``
-reads 0x0102, and ``STATUS`` gains bit 9, ``input_pending``, which is 1 while
-a beat waits on the input FIFO's read side and the FIFO is not flushing
-(``doc/interface.rst``). The bit is formed at the FIFO's read side from the
-empty comparison, the beat register's valid flag and ``read_flush``, and is
-carried about 1.2 mm north to the register file's read mux, where it enters
-bit 9 of the read value under the ``STATUS`` address decode, like the other
-``STATUS`` bits. The ``clk`` to ``axil_clk`` path has one ``clk`` period,
-8.22 ns after uncertainty, and takes about 3.3 ns from the FIFO's register to
-the read register, with three buffers on the way. Every
-gate and buffer is a spare cell of the 1.1 layout, and no cell is added,
-moved or removed. Release 1.1's RTL stays in ``rtl/``, and release 1.2's is
-that RTL with the patch in ``eco/`` applied. The ECO flow is described in
-``doc/signoff.rst``.
+``STATUS`` bit 9, ``input_pending``, is 1 while a beat waits on the input
+FIFO's read side and the FIFO is not flushing (``doc/interface.rst``). It is
+formed at the FIFO's read side from the empty comparison, the beat register's
+valid flag and ``read_flush``, and enters bit 9 of the read value under the
+``STATUS`` address decode, like the other ``STATUS`` bits. Release 1.2 added
+the bit and ``REVISION`` 0x0102 as a metal-only change of the release 1.1
+top, and release 1.3, whose reset order is given below, lays the top out
+again from the RTL that holds them.
 
 Clocks, resets and modes
 ------------------------
