@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``ldpc_top``. Ports and
 registers are specified in ``interface.rst``, the floorplan is derived in
 ``floorplan.rst`` and the chains are described in ``scan.rst``. Figures come
-from run 012 (``runs/012-release-1.1.rst``), the layouts of release 1.1,
+from run 019 (``runs/019-reset-order.rst``), the layouts of release 1.3,
 unless another run is named.
 
 Outline and pins
@@ -47,13 +47,13 @@ Power
      - supply pins
      - grid
      - static drop, budget
-     - static drop, run 012
+     - static drop, run 019
    * - ``ldpc_top``
      - ``VDD``, ``VSS`` on TopMetal2
      - Metal1 rails, TopMetal1 and TopMetal2 straps (2.2 um at 75.6 um pitch);
        TopMetal2 crosses each core and joins its TopMetal1 straps by vias
      - 1.5% of the supply
-     - 0.117% (VDD), 0.087% (VSS), estimate
+     - 0.100% (VDD), 0.087% (VSS), estimate
    * - ``ldpc_core``
      - ``VDD``, ``VSS`` on TopMetal1
      - Metal1 rails, TopMetal1 straps (2.2 um at 75.6 um pitch), Metal5
@@ -412,16 +412,14 @@ sign-off's antenna check of the top passes.
 
 The project's stricter antenna check, which takes no net as protected by a
 diode that only a higher metal joins (``doc/signoff.rst``, "Stricter antenna
-check"), found no item in the core's GDS, the 1.1 top's or the release 1.2
-top's (run 016).
+check"), found no item in the core's GDS or the top's (run 019).
 
 Hand-off views
 --------------
 
 ``make views`` collects these files from the layouts and sign-off runs of
-``make signoff`` into ``build/views/``. The top's views are those of release
-1.2, from the ECO's folders. The sizes are those of run 014
-(``runs/014-release-1.2.rst``), and equal run 012's to the listed digits.
+``make signoff`` into ``build/views/``. The sizes are those of run 019
+(``runs/019-reset-order.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +429,7 @@ Hand-off views
      - ``ldpc_core``
      - made by
    * - GDS
-     - ``ldpc_top.gds``, 76.6 MB
+     - ``ldpc_top.gds``, 76.5 MB
      - ``ldpc_core.gds``, 52.0 MB
      - the flow's GDS merge
    * - netlist
@@ -439,7 +437,7 @@ Hand-off views
      - ``ldpc_core.v``, 6.20 MB
      - sign-off's export of the routed layout
    * - SPEF, slow, typical and fast
-     - ``ldpc_top_slow.spef``, ``_typ``, ``_fast``, 16.1 MB each
+     - ``ldpc_top_slow.spef``, ``_typ``, ``_fast``, 16.0 MB each
      - ``ldpc_core_slow.spef``, ``_typ``, ``_fast``, 47.4 MB each
      - sign-off's extraction at each corner
    * - SDC, ``func`` and ``shift``
@@ -455,7 +453,7 @@ Hand-off views
      - ``ldpc_core_slow.lib``, ``_typ``, ``_fast``, 367 to 371 kB
      - the flow's abstract step, one corner a session
 
-Every view comes from run 014 at commit ``fcabb7b`` (``make signoff``).
+Every view comes from run 019 at commit ``b336aaf`` (``make signoff``).
 
 Estimates
 ---------

@@ -209,6 +209,12 @@ characterized from the routed core, each corner in a run of its own.
 What was run
 ------------
 
+For release 1.3, ``make signoff SIGNOFF_RECORD=--record`` ran as a whole
+from a clean checkout of commit ``b336aaf`` (run 019, 35 minutes). Both
+levels gave ``SIGNOFF PASS``, the top's ``faults`` check caught all four
+planted faults, and every other step passed (``runs/019-reset-order.rst``).
+Runs 014 to 018 below built release 1.1 and the release 1.2 ECO.
+
 For release 1.2, ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from
 a clean checkout of commit ``fcabb7b`` (run 014, 126 minutes). Both levels
 of 1.1 gave ``SIGNOFF PASS``, the ECO's configuration ``SIGNOFF OPEN`` on the

@@ -357,6 +357,61 @@ inside the cores are not in them.
      - 0
      - 207,840
      - 8.9%
+   * - 019 top, trial, readies gated
+     - 2026-12-24
+     - 7628d9b
+     - finish (flow)
+     - -4.325
+     - -12.971
+     - 0.214
+     - 0
+     - 0
+     - not read
+     - 6.8% at floorplan
+   * - 019 top, trial, flow false paths
+     - 2026-12-24
+     - aaecd14
+     - sign-off groups without the bench (``--only``)
+     - 1.032 (flow)
+     - 0.000
+     - 0.128 (flow)
+     - 0
+     - 0
+     - not read
+     - 6.8% at floorplan
+   * - 019 top, trial, library bypass
+     - 2026-12-24
+     - 8f83aaf
+     - finish (flow)
+     - -4.620
+     - -629.270
+     - 0.058
+     - 0
+     - 0
+     - not read
+     - 6.8% at floorplan
+   * - 019 core, release 1.3
+     - 2026-12-24
+     - b336aaf
+     - sign-off, whole run (``make signoff``)
+     - 0.213
+     - 0.000
+     - 0.105
+     - 0
+     - 0
+     - 862,927
+     - 74.1% with macros
+   * - 019 top, release 1.3
+     - 2026-12-24
+     - b336aaf
+     - sign-off, whole run (``make signoff``)
+     - 0.308
+     - 0.000
+     - 0.147
+     - 0
+     - 0
+     - 206,005
+     - 8.8%
 
 Records
 -------
@@ -409,6 +464,10 @@ Records
   sign-off, and a plain ``make signoff`` that again reproduced every
   recorded figure; after it, the ECO's added-cell count tried again and the
   bench's run times measured on its build.
+- ``019-reset-order.rst``: the soft-symbol input and the register slave
+  taking transfers after the logic behind them had entered reset, the new
+  reset order and gated readies of release 1.3, four trial layouts of the
+  top, and the whole run that lays out and signs off release 1.3 from RTL.
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst
@@ -416,6 +475,6 @@ path is still the ready path of run 003.
 
 Pictures of the placed levels are ``ldpc_core_place.png`` and
 ``ldpc_top_place.png``, and of the routed levels ``ldpc_core_route.png`` and
-``ldpc_top_route.png``. ``ldpc_top_eco_route.png`` is the routed top of
-release 1.2, and ``ldpc_top_eco_region.png`` the wiring that its ECO
-changed.
+``ldpc_top_route.png``, which show release 1.3 from run 019.
+``ldpc_top_eco_route.png`` is the routed top of release 1.2, and
+``ldpc_top_eco_region.png`` the wiring that its ECO changed (run 018).

@@ -11,85 +11,69 @@ all.
 
 ![Routed top level](runs/ldpc_top_route.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is a metal-only ECO of release 1.1's routed top. `REVISION`
-reads 0x0102, and `STATUS` gains bit 9, `input_pending`, which is 1 while a
-beat waits on the input FIFO's read side and is 0 during every flush
-(`doc/interface.rst`). Release 1.1's RTL, testbench, model and flow scripts
-are unchanged; the change is the patches in `eco/`, which make applies to a
-copy under `build/eco/src/`, and the stage `flow/metal_eco.tcl` with the
-top's edits in `flow/ldpc_top/metal_eco.tcl` (`doc/signoff.rst`, "Release 1.2
-ECO"). The core is not touched.
+Release 1.3 lays the top out again from RTL, and no soft-symbol beat or
+register transfer is accepted once the logic behind its port is in reset.
+`rst_n` now enters `dmd_clk` first, where its copy lowers `s_axis_tready`,
+and the `clk` domain takes its reset only from that copy, so the decoder
+enters reset two `clk` edges after the input has stopped, at any phase of
+`rst_n` against either clock. `s_axis_tready` is also gated by the
+synchronized `dmd_rst_n`, and the three AXI4-Lite readies by the
+synchronized `axil_rst_n`. `REVISION` reads 0x0103, and the RTL keeps
+release 1.2's `STATUS.input_pending`. The interface gives the edges at which
+each reset acts (`doc/interface.rst`, "Reset timing"), and `rst_n` now needs
+`dmd_clk` to run as well as `clk`. The core is unchanged.
 
 One `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
-`fcabb7b`, with an empty build folder, built release 1.1, signed it off, ran
-the ECO stage on the finished 1.1 top and signed the ECO off (run 014,
-`runs/014-release-1.2.rst`, 126 minutes):
+`b336aaf`, with an empty build folder, built both levels, signed them off
+and ran every project step (run 019, `runs/019-reset-order.rst`, 35
+minutes):
 
 ```
 SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-SIGNOFF OPEN ldpc_top_eco (not signed off): 31 passed; open: goals; not applicable: rebuilt, record
-make signoff: OPEN
+SIGNOFF PASS ldpc_top: 31 passed; not applicable: frozen, rebuilt, record
+make signoff: PASS
 ```
 
-- The ECO uses 9 spare cells: an `o21ai` and three `buf_4` along a 1.2 mm
-  path, a `nor2` and two `nand2` beside the register file, and the spare
-  tie cells of `REVISION` bits 0 and 1. No cell is added, moved, resized or
-  removed, fill and decap included. The 20 nets whose pins change are routed
-  again and no other wire moves (`frozen`: base layers, ports, pins, outline
-  and clock tree unchanged, 23 nets differ, three of which only lost their
-  wire with their one load).
-- Open: `ldpc_top_eco` is not signed off, because sign-off's frozen check
-  counts the two spare `REVISION` tie cells as added (`cells_added` = 2),
-  although both stand in the start layout at the same places. This is listed
-  in `signoff/pending` as a fault of the command, and the project's own
-  count (`make eco-cells-unchanged`: 0 added, removed, moved and resized)
-  stands in. Every other check of the ECO passed.
-- The project's checks for 1.2 read the ECO's folders: scan shift through
-  every chain of the ECO's netlist, flat timing in both modes at both
-  corners, the exception report and the views (`make views` gives the top's
-  1.2 views). `make eco-core-unchanged` shows the core's cell in the ECO's
-  GDS equal to 1.1's and its GDS, LEF and Liberty unchanged.
-- The ECO's top has the figures of the 1.1 top (setup +0.596 ns, hold
-  +0.148 ns, 201.98 mW, flat timing unchanged), and the new path into
-  `STATUS` bit 9 has +1.894 ns in the flow's timer. Run 014's core and 1.1
-  top figures equal run 012's in every digit.
-- The release commit is `72a479a`, which adds run 014's record to the
-  code of `fcabb7b`, the commit that ran; later commits change only
-  documents, except `5d0cae4`, which makes the ECO's start copy wait for
-  the core's views (a plain `make metal-eco` from an empty build folder
-  stopped on the missing core GDS before), and `428f500`, which adds the
-  stricter antenna check to `make signoff` and its bad-layout case to CI
-  without changing a layout, and `216c4ce`, which doubles the time-outs of
-  the top's two sign-off configurations.
-- Release check: a plain `make signoff` from a clean checkout of commit
-  `7e41906`, with an empty build folder, on version 1.6d of the sign-off
-  command, gave the same three lines with sign-off's `record` check passing
-  for the core, the 1.1 top and the ECO (30, 31 and 32 checks passed). Every
-  recorded figure came out equal to run 014's, the four routed pictures
-  that it draws equal to the committed ones byte for byte, and the ECO's
-  `cells_added` was still 2 (run 015,
-  `runs/015-release-check-1.2.rst`, 128 minutes).
-- A stricter antenna check, which takes no net as protected by a diode
-  that only a higher metal joins, found no item in the core, the 1.1 top or
-  the ECO's top. A plain `make signoff` of commit `428f500`, which adds it,
-  gave the same three lines again with `record` passing for all three
-  (run 016, `runs/016-antenna-strict.rst`, 135 minutes).
-- A plain `make signoff` of commit `216c4ce`, which doubles the top
-  configurations' time-outs, gave the same three lines, `record` passing
-  for all three, the same DEF files, netlists and pictures, and GDS files
-  that differ only in their dates (run 017, `runs/017-time-outs.rst`, 121
-  minutes).
-- The interface note gives the delay from an accepted beat to
-  `STATUS.input_pending`, and the release 1.2 bench reads the bit at that
-  edge after single beats, so a bit that rises one `clk` cycle late fails
-  `registers`. The ECO's configuration plants that fault for its bench
-  check. A plain `make signoff` of commit `929c344`, which adds both, gave
-  the same three lines, `record` passing for all three, the same DEF files,
-  netlists and pictures, and `faults` passing 2 of 2 for the ECO (run 018,
-  `runs/018-input-pending.rst`, 124 minutes).
+- The top's bench has a new run, `reset_entry`, which resets each port 16
+  times at random phases into traffic at full rate. On this RTL no transfer
+  is taken once the logic behind the port is in reset; on release 1.2's RTL
+  18 beats were taken after the decoder had entered reset, 16 at the third
+  `dmd_clk` edge after `dmd_rst_n` fell and 13 AXI4-Lite transfers at the
+  third `axil_clk` edge after `axil_rst_n` fell. Three planted faults, one
+  for each mend, fail it in sign-off's `faults` check (4 of 4 with the
+  late `input_pending` bit).
+- `make units` now also runs the top's input FIFO bench, with the plain and
+  the jittered synchronizer, and its register-file bench, both brought up to
+  this RTL.
+- The top's figures: setup +0.308 ns (slow), hold +0.147 ns (fast),
+  202.13 mW with the cores, static drop 0.100%, 7,513 cells after synthesis,
+  mutants 93.3% and 80% for control, coverage 99.7% of lines and 99.0% of
+  branches. Flat timing gives +0.221 ns setup and +0.072 ns hold in `func`.
+  The core's figures equal run 012's.
+- Release 1.2's metal-only ECO is no longer built. Its files are in `eco/`
+  (`eco/README.rst`) and run at commit `929c344`, and the pending row of its
+  frozen count went with it. `signoff/pending` is empty.
+- The release commit is the one that adds run 019's record to the code of
+  `b336aaf`; later commits change only documents.
+
+## Release 1.2
+
+Release 1.2 was a metal-only ECO of release 1.1's routed top. `REVISION`
+read 0x0102, and `STATUS` gained bit 9, `input_pending`. The ECO used 9
+spare cells and added, moved, resized or removed none. It was not signed
+off, because sign-off's frozen check counted the two spare `REVISION` tie
+cells that it connected as added (`cells_added` = 2), although both stood in
+the start layout at the same places. The project's own count of the start
+and final components found no cell added, removed, moved or resized, and
+every other check of the ECO passed. So it stayed in the whole runs 014 to
+018 (commits `fcabb7b`, `7e41906`, `428f500`, `216c4ce` and `929c344`) and
+in twenty-two more tries on run 018's build, the last on version 1.6d of
+the sign-off command (`doc/signoff.rst`, "Release 1.2 ECO", and
+`runs/018-input-pending.rst`). The release commit is `72a479a`. The ECO's
+patches, stage, configuration and checks are kept in `eco/` and run at
+commit `929c344`. Release 1.3 replaces it with a layout from RTL.
 
 ## Release 1.1
 
@@ -119,7 +103,7 @@ empty.
   project step passed (run 013, 72 minutes). Both levels' layouts were
   equal to run 012's byte for byte, and every figure came out the same. The
   release commit is `a3038a3`; later commits change only documents.
-- Release 1.2 is made on this release's layout (above).
+- Release 1.2 was made on this release's layout (above).
 
 ## Release 1.0
 
@@ -147,97 +131,79 @@ sign-off RTL check name their bits alike (review finding C2).
 
 ## Targets and results
 
-Figures come from run 012 (`runs/012-release-1.1.rst`), one `make signoff`
-from a clean checkout of commit `80d9be4`. Run 014 (release 1.2, commit
-`fcabb7b`) gave the same figure in every row, for both levels of 1.1 and for
-the top after the ECO, and runs 015 to 018 (commits `7e41906`,
-`428f500`, `216c4ce` and `929c344`) reproduced the recorded figures again. Those of release 1.0 are in `runs/010-closure.rst`.
+Figures come from run 019 (`runs/019-reset-order.rst`), one `make signoff`
+from a clean checkout of commit `b336aaf`, which built release 1.3. The
+core's figures equal run 012's (release 1.1, commit `80d9be4`) in every
+row. Those of release 1.0 are in `runs/010-closure.rst`, and those of the
+release 1.1 and 1.2 tops in `runs/012-release-1.1.rst` and
+`runs/018-input-pending.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 118 MHz, slack >= 0 | +0.213 ns core, +0.596 ns top | run 012 |
-| hold at every corner | slack >= 0 | +0.105 ns core, +0.148 ns top | run 012 |
-| `axil_clk` 59 MHz, `dmd_clk` 72 MHz, shift at 25 MHz | met | met in sign-off's `slack` check | run 012 |
-| iteration, every rate | <= 1,400 cycles | 1,342 at 1/2, 1,187 at 2/3, 1,094 at 4/5 | bench `workload`, run 012 |
-| frame interval, rate 1/2, ten iterations, four cores | <= 3,500 cycles | 3,390 | bench `workload`, run 012 |
-| static IR drop per level | <= 1.5% | 0.079% core, 0.117% top (estimate) | run 012 |
-| partition starting utilization | 52% | 51.9% (scan-ready netlist) | floorplan check, run 012 |
-| die area at freeze | core <= 2,220,000 um2, top <= 11,560,000 um2 | 2,219,635 um2, 11,545,111 um2 | sign-off `goals`, run 012 |
-| top outline | 3:2 | 4,161.12 x 2,774.52 um, 1.4998 | floorplan check, run 012 |
-| channels between partitions | <= 40 um | 40 um | floorplan check, run 012 |
-| keep-out, 300 um south-west | nothing below TopMetal1 | clean | floorplan check, run 012 |
-| cells | about 18,000 a core, 11,000 top | 30,262 a core, 7,565 top (synthesis) | run 012 |
-| DRC, LVS, antenna | clean | clean at both levels; the stricter antenna check finds no item in the core, the 1.1 top or the ECO | run 012; antenna check run 016 |
-| flat timing across the hierarchy, `func` and `shift` | slack >= 0 | `func` +0.236 ns setup (slow), +0.105 ns hold (fast); `shift` +4.739 ns and +0.105 ns | `make flat-timing`, run 012 |
-| mutants caught | 85% all, 70% control | core 93.3% and 85%, top 90% and 80% | run 012 |
-| line and branch coverage | 90% | core 99.8% and 99.0%, top 99.7% and 98.8% | run 012 |
-| power on the workload, typical corner | reported | 47.98 mW a core, 202.0 mW top with cores (estimate) | run 012 |
+| core clock, setup at the slow corner with 5% OCV | 118 MHz, slack >= 0 | +0.213 ns core, +0.308 ns top | run 019 |
+| hold at every corner | slack >= 0 | +0.105 ns core, +0.147 ns top | run 019 |
+| `axil_clk` 59 MHz, `dmd_clk` 72 MHz, shift at 25 MHz | met | met in sign-off's `slack` check | run 019 |
+| iteration, every rate | <= 1,400 cycles | 1,342 at 1/2, 1,187 at 2/3, 1,094 at 4/5 | bench `workload`, run 019 |
+| frame interval, rate 1/2, ten iterations, four cores | <= 3,500 cycles | 3,390 | bench `workload`, run 019 |
+| static IR drop per level | <= 1.5% | 0.079% core, 0.100% top (estimate) | run 019 |
+| partition starting utilization | 52% | 51.9% (scan-ready netlist) | floorplan check, run 019 |
+| die area at freeze | core <= 2,220,000 um2, top <= 11,560,000 um2 | 2,219,635 um2, 11,545,111 um2 | sign-off `goals`, run 019 |
+| top outline | 3:2 | 4,161.12 x 2,774.52 um, 1.4998 | floorplan check, run 019 |
+| channels between partitions | <= 40 um | 40 um | floorplan check, run 019 |
+| keep-out, 300 um south-west | nothing below TopMetal1 | clean | floorplan check, run 019 |
+| cells | about 18,000 a core, 11,000 top | 30,262 a core, 7,513 top (synthesis) | run 019 |
+| DRC, LVS, antenna | clean | clean at both levels; the stricter antenna check finds no item in either | run 019 |
+| flat timing across the hierarchy, `func` and `shift` | slack >= 0 | `func` +0.221 ns setup (slow), +0.072 ns hold (fast); `shift` +4.745 ns and +0.072 ns | `make flat-timing`, run 019 |
+| mutants caught | 85% all, 70% control | core 93.3% and 85%, top 93.3% and 80% | run 019 |
+| line and branch coverage | 90% | core 99.8% and 99.0%, top 99.7% and 99.0% | run 019 |
+| power on the workload, typical corner | reported | 47.98 mW a core, 202.1 mW top with cores (estimate) | run 019 |
 
 ## Known weaknesses
 
-- Release 1.2's ECO configuration is open, not signed off: sign-off's frozen
-  check counts the two spare `REVISION` tie cells as added (listed as a
-  `tool:` row in `signoff/pending`; `make eco-cells-unchanged` stands in).
-  Tried again with signoff 1.6d on a fresh build of commit `5d0cae4`
-  (`--only frozen,goals`), in the whole run 015 of commit `7e41906`, on
-  run 015's build alone, in the whole run 016 of commit `428f500`, on
-  run 016's build alone, in the whole run 017 of commit `216c4ce`, on run
-  017's build alone, in the whole run 018 of commit `929c344`, and twenty-two
-  times on run 018's build alone:
-  `frozen` passed and `cells_added` was still 2. In the netlists that the
-  frozen check writes, the two tie cells are the only cells that go from an
-  empty port list in the start to a connection in the final (174,307 empty
-  in the start, 174,305 in the final), which matches the count. A trial
-  `except` entry in the `[frozen]` table naming the two cells (on run 017's
-  build, not committed) made `frozen` fail with "names that match no
-  change": the check's items see no change in these cells while its figure
-  counts them, so the configuration gives them no such entry. Given the
-  start as a database in place of the DEF (on run 017's build, not
-  committed), the check's reader refuses the flow's own saved database
-  (schema revision 0.139 against 0.129), and a database that the open
-  OpenROAD writes from the start DEF gives `frozen` passing and
-  `cells_added` 2 again, so the configuration keeps the DEF. Trial copies
-  of run 018's start DEF given as the final layout (not committed) show
-  the cause without the ECO: one net added on `spare_revision_0`'s output
-  alone gives `cells_added` 1, and `REVISION` bit 2's tie cell taken off its
-  net gives `cells_removed` 1, with no component changed and `frozen`
-  passing (`doc/signoff.rst`, "Release 1.2 ECO").
-- The ECO's edits name nets of the 1.1 top by the names that synthesis gave
-  them. The stage checks each one's driver first, so a 1.1 build that names
-  them otherwise stops the stage rather than wiring it wrongly.
-- The release 1.2 bench judges the rise of `STATUS.input_pending` on the
+- `rst_n` reaches the `clk` domain only through `dmd_clk`, so a decoder
+  reset does nothing while `dmd_clk` is stopped, and both clocks must run
+  through it (`doc/interface.rst`, "Clocks and resets"). No test stops
+  `dmd_clk` during a reset.
+- The bench's `reset_entry` run does not show a first synchronizer stage
+  that resolves late, the shortest legal `rst_n`, resets of two domains
+  together, test mode or input with gaps, and its `awready` fault is caught
+  in only 3 of its 16 resets with seed 5. No bench writes `IRQ_STATUS` or
+  `COUNT_CLEAR` during a reset of `rst_n`, which the interface says has no
+  effect.
+- The input FIFO's unit bench cannot tell a binary write pointer from a Gray
+  one, since each side moves one step a cycle in simulation, and no
+  simulation shows that the three cycles for which the cleared pointer is
+  held are needed.
+- The bench judges the rise of `STATUS.input_pending` on the
   beats of one frame in `registers` alone (16 of 24 beats, those whose third
   `clk` edge is an `axil_clk` edge). Elsewhere it reads the bit only where
   the interface fixes its value for a long time.
-- Sign-off's routing check of the top spends 19 to 22 minutes (run 014),
-  20 to 27 minutes (run 015), 22 to 26 minutes (run 016), 18 to 26
-  minutes (run 017) and 20 to 27 minutes (run 018) on each of its two tiles, against a 30-minute time-out
-  that a run beside another whole run once reached. Since commit `216c4ce`
-  the top's two configurations set `patience = 2`, which doubles each
-  time-out; no tile has yet needed the longer time, and the tool does not
-  print the value, so the setting is seen only to change no result.
+- Sign-off's routing check of the top spent 18 to 27 minutes on each of its
+  two tiles in runs 014 to 018, against a 30-minute time-out that a run
+  beside another whole run once reached, and 8 and 9 minutes in run 019.
+  Since commit `216c4ce` the top's configuration sets `patience = 2`, which
+  doubles each time-out; no tile has yet needed the longer time, and the
+  tool does not print the value, so the setting is seen only to change no
+  result.
 - The stricter antenna check holds every net to the ratio limit of 200 and
   reads only the GDS files; it is the project's own check and does not
-  replace sign-off's `antenna`. It takes about 52 minutes a top, beside the
-  ECO's sign-off in `make signoff`, and is not in CI, which runs only its
-  bad-layout case.
+  replace sign-off's `antenna`. It runs beside the other steps of
+  `make signoff` from the end of the layout, and is not in CI, which runs
+  only its bad-layout case.
 
 - A core is 30,262 cells against the requirements' estimate of 18,000; the
   plan is corrected in `doc/specification.rst`. LANES stays 12, since the
   iteration bound needs it.
-- After `rst_n` falls, up to two soft-symbol beats can still be accepted while
-  the decoder enters reset, and they are lost (`doc/interface.rst`, reset
-  table). The requirement that no port accepts a transfer while the logic
-  behind it is in reset is therefore met only from the second `dmd_clk` edge.
 - Input ports at the top are timed from a reference register near the mean
   clock arrival, so a port path carries the skew to its capture flop, and
   sign-off's extraction puts the top's trunk wires later than the flow's.
   The top's flow repairs hold with 0.2 ns of margin to cover this, and the
   delay cells that this puts on the `m_axis_tready` input give the top's
-  worst setup slack (+0.596 ns, against +1.314 ns at 1.0).
+  worst setup slack (+0.308 ns in run 019, +0.596 ns at 1.1 and +1.314 ns
+  at 1.0).
 - A spare group has two tie cells of each value where the plan names one,
   because a tie cell may drive eight pins and a group has 26 to tie.
-- Decap fills every gap, so most of the top's 167,102 decap cells sit in the
+- Decap fills every gap, so most of the top's 167,258 decap cells sit in the
   empty rows of the arms. They make sign-off's routing check of the top
   several times longer (2,923 s into its run against 317 s at 1.0). With
   them and the spares the top counts over 10,000 cells, so its DRC now runs
@@ -269,9 +235,8 @@ the top after the ECO, and runs 015 to 018 (commits `7e41906`,
   of the Blue Book's tables; no second source for M = 128 to 512 was found.
 - The bench's ten runs took 31 to 35 s of CPU on a quiet machine and about
   40 s under heavy load at release 1.0, against the 40 s aim. The release
-  1.1 and 1.2 benches, run three times each on run 018's build at loads
-  under 3, took 21.5 to 32.5 s, a spread of a third between runs of the
-  same bench (`doc/testbench.rst`).
+  1.3 bench has eleven runs, which took 24.3 s in run 019's RTL simulation
+  and 27.6 to 29.9 s on a machine loaded to about 10.
 - One-bit register arrays that the RTL writes one element at a time still
   pair correctly in the RTL check; one assigned as a whole would break the
   check's naming again.
@@ -293,7 +258,7 @@ beside the others.
 | `make model-test vectors-check bank-map cycles` | reference model self-test, vectors, bank-map check, cycle count |
 | `make bank-map-corrupt` | the bank-map check on three corrupted maps, each of which must fail |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make units core-regress` | unit testbenches and the core against every vector case |
+| `make units core-regress` | unit testbenches, the top's input FIFO and register-file benches among them, and the core against every vector case |
 | `make bench` | the top-level testbench through the sign-off command |
 | `make gds-core abstract-core gds-top` | both levels from RTL to GDS, with the core's views |
 | `make signoff` | rebuilds both levels from empty folders and runs the full sign-off of each and the project's own checks |
@@ -303,7 +268,7 @@ beside the others.
 | `make decap-missing` | the core's finishing stage on a layout without decap, which must stop |
 | `make survivor-proofs survivor-proofs-broken` | the equivalence proof of a surviving mutant, and the same proof on a change that must fail |
 | `make views` | collects the hand-off views into `build/views/` |
-| `make antenna-strict antenna-strict-bad` | the stricter antenna check of the three finished GDS files (about 50 minutes), and the same check on a small layout that must fail it |
+| `make antenna-strict antenna-strict-bad` | the stricter antenna check of both finished GDS files (up to about 50 minutes), and the same check on a small layout that must fail it |
 
 `build/` is a scratch folder and may be a link to a larger disk.
 `make signoff SIGNOFF_RECORD=--record` writes the run's figures to
@@ -316,8 +281,8 @@ The project needs the `signoff` command, which is the sign-off: only its
 `$PDK_ROOT` and Python 3 with numpy. Synthesis, place and route, simulation
 and equivalence run on four installed tools, whose versions and steps are in
 `tools/README.rst`. Of the open tools, `make signoff` runs OpenROAD for the
-layout pictures, KLayout's Python module for the GDS merge and the ECO's
-comparison of the core, KLayout for a stricter copy of the kit's antenna
+layout pictures, KLayout's Python module for the GDS merge, KLayout for a
+stricter copy of the kit's antenna
 deck (`doc/signoff.rst`, "Stricter antenna check"), and ngspice with the
 kit's models for the decap cells' capacitance. Yosys and
 Verilator are not run by the project; the sign-off command brings its own.
