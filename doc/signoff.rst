@@ -213,6 +213,9 @@ For release 1.3, ``make signoff SIGNOFF_RECORD=--record`` ran as a whole
 from a clean checkout of commit ``b336aaf`` (run 019, 35 minutes). Both
 levels gave ``SIGNOFF PASS``, the top's ``faults`` check caught all four
 planted faults, and every other step passed (``runs/019-reset-order.rst``).
+A plain ``make signoff`` of commit ``510e694``, which holds run 019's
+figures, gave the same lines with ``record`` passing for both levels (run
+020, 35 minutes).
 Runs 014 to 018 below built release 1.1 and the release 1.2 ECO.
 
 For release 1.2, ``make signoff SIGNOFF_RECORD=--record`` ran as a whole from

@@ -111,6 +111,59 @@ the last three (``--only`` with its own ``--out``):
        folder
      - none needed; the whole run follows
 
+Unit benches
+------------
+
+``make units`` now runs the top's input FIFO bench, with the plain and the
+jittered synchronizer, and its register-file bench, which nothing ran before
+and which still expected ``REVISION`` 0x0101. Both were brought up to the
+RTL of this release. Each was run once against a copy of ``rtl/`` with one
+deliberate bug (under ``build/``, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bug
+     - FIFO, plain
+     - FIFO, jittered
+     - register file
+   * - ``awready``, ``wready`` or ``arready`` without its reset gate
+     -
+     -
+     - fails, ready high at the third ``axil_clk`` edge
+   * - ``REVISION`` minor number 2
+     -
+     -
+     - fails
+   * - ``input_pending`` left out of ``STATUS``, or bits 8 and 9 swapped
+     -
+     -
+     - fails
+   * - ``s_axis_tready`` without the ``dmd_rst_n`` gate
+     - fails
+     - fails
+     -
+   * - ``s_axis_tready`` without the ``dmd_clk`` copy of ``rst_n``
+     - fails
+     - fails
+     -
+   * - write pointer crossing as binary
+     - passes
+     - passes
+     -
+   * - cleared pointer released at once (two edits)
+     - passes
+     - fails, beats out of order
+     -
+
+On commit ``d9e8211``'s RTL all three runs fail (682 ``s_axis_tready``
+errors in the plain FIFO run, four ``REVISION`` and 80 ready errors in the
+register-file run). The FIFO bench builds the top's reset structure itself,
+so it does not catch the old wiring of the read side's reset at the top;
+``reset_entry`` does. At the rated clocks it measured at most 14 ``dmd_clk``
+edges from a release to ``s_axis_tready``, 15 with the jittered model,
+against the interface's 20 cycles, which the top's bench holds.
+
 Whole run
 ---------
 
@@ -200,6 +253,24 @@ out of memory at the 32 GB limit, as in earlier runs. Sign-off's routing
 check took 8 and 9 minutes on the top's two tiles. The stricter antenna
 check found no item in either GDS and failed the bad layout on
 ``Ant.b_Metal1``.
+
+Release check
+-------------
+
+A plain ``make signoff`` from a clean checkout of commit ``510e694``, which
+adds this record and ``runs/signoff.csv`` to the code of ``b336aaf``, with
+``build/`` a link to an empty folder (run 020, 35 minutes):
+
+::
+
+    SIGNOFF PASS ldpc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_top: 32 passed; not applicable: frozen, rebuilt
+    make signoff: PASS
+
+``record`` passed for both levels (16 and 17 figures), every step passed,
+flat timing gave the same slack, the final DEF files of both levels have
+run 019's checksums, and the routed pictures came out equal to the
+committed ones (the checkout showed no change after the run).
 
 What did not run
 ----------------

@@ -467,7 +467,8 @@ Records
 - ``019-reset-order.rst``: the soft-symbol input and the register slave
   taking transfers after the logic behind them had entered reset, the new
   reset order and gated readies of release 1.3, four trial layouts of the
-  top, and the whole run that lays out and signs off release 1.3 from RTL.
+  top, the whole run that lays out and signs off release 1.3 from RTL, and
+  the plain release check of the commit that records it (run 020).
 
 Run 005 repeats both levels with the scripts as they stand, on RTL that had
 changed again (45,484 core cells). It decided nothing new. The top's worst

@@ -23,7 +23,10 @@ synchronized `dmd_rst_n`, and the three AXI4-Lite readies by the
 synchronized `axil_rst_n`. `REVISION` reads 0x0103, and the RTL keeps
 release 1.2's `STATUS.input_pending`. The interface gives the edges at which
 each reset acts (`doc/interface.rst`, "Reset timing"), and `rst_n` now needs
-`dmd_clk` to run as well as `clk`. The core is unchanged.
+`dmd_clk` to run as well as `clk`. The core is unchanged. A review of the
+new reset order from the requirements and the plan alone worked entry,
+release and overlapping resets and found no fault in the order. Its minor
+findings are stated in the documents (`doc/design_review.rst`, P6 and P7).
 
 One `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
 `b336aaf`, with an empty build folder, built both levels, signed them off
@@ -55,8 +58,15 @@ make signoff: PASS
 - Release 1.2's metal-only ECO is no longer built. Its files are in `eco/`
   (`eco/README.rst`) and run at commit `929c344`, and the pending row of its
   frozen count went with it. `signoff/pending` is empty.
-- The release commit is the one that adds run 019's record to the code of
-  `b336aaf`; later commits change only documents.
+- Release check: a plain `make signoff` from a clean checkout of commit
+  `510e694`, which adds run 019's record to the code of `b336aaf`, with an
+  empty build folder, gave `SIGNOFF PASS` for `ldpc_core` (30 checks) and
+  `ldpc_top` (32 checks) with sign-off's `record` check passing, and every
+  project step passed. Both levels' final DEF files equal run 019's, and the
+  pictures that it draws equal the committed ones (run 020, recorded in
+  `runs/019-reset-order.rst`, 35 minutes). The release commit is `510e694`;
+  later commits change only documents.
+- Open: the points under "Known weaknesses".
 
 ## Release 1.2
 
@@ -301,4 +311,5 @@ Verilator are not run by the project; the sign-off command brings its own.
 - `doc/testbench.rst`: the test plan, run times and the surviving mutants
 - `doc/integration.rst`: notes for chip integration and the hand-off views
 - `runs/`: the run table and run records
+- `eco/`: release 1.2's metal-only ECO, as it ran at commit `929c344`
 - `signoff/pending`: what is not met yet
